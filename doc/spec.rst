@@ -9,7 +9,72 @@ references into a 64 KB history that the far end mirrors. The top level
 (``rec_top``) holds the history, the ingress, the egress, the CRC unit and
 the AXI4-Lite registers.
 
-The constants named here are defined in ``rec_pkg``.
+The constants named here are defined in ``rec_pkg``. Figures marked as
+estimates rest on the SRAMs' typical-only timing view or on cell counts
+planned before synthesis, and are replaced by measured figures from the runs
+as they arrive.
+
+Block structure
+---------------
+
+A packet takes one path through the block. The ingress registers each beat at
+the west edge, picks the lane from the flow hash, gives the packet its history
+start row and appends every beat to the history as it passes. The same beat
+bus carries the beat to the lane, which stages the packet in its staging ring.
+Once the last beat is staged, the lane encodes the packet: it fingerprints the
+bytes, looks anchors up in its index, verifies candidates against the history
+through the read crossbar, and packs literals and references into its output
+ring. At the packet's last beat the top commits it, takes its sequence number
+and writes an order entry that carries the lane and any CRC stamp. The egress
+reads the order entries in sequence and drains each packet from its lane
+against credits, so packets leave in arrival order.
+
+=========  ====================  ===============================================
+level      unit                  work
+=========  ====================  ===============================================
+top        ``rec_clocks``        reset synchronizers, reset registers, the
+                                 ``lite_clk`` divider, the lane clock gates and
+                                 their enable flops
+top        ``rec_ingress``       front buffer, steering, admission (credits,
+                                 lead rule, order room), drop, beat bus, append
+top        ``rec_history``       eight history banks and their pin registers
+top        ``rec_xbar``          history read requests, arbitration, responses
+top        ``rec_crc``           segment CRC, stamps and order entries
+top        ``rec_egress``        order table, drain credits, beat FIFO,
+                                 ``m_axis`` register, egress counters
+top        ``rec_regs``          AXI4-Lite slave, registers, core-domain shadows
+lane       ``lane_stage``        staging ring writes, staged packet queue
+lane       ``lane_fingerprint``  rolling fingerprint and anchor choice
+lane       ``lane_index``        index lookup and insert, candidates
+lane       ``lane_verify``       history reads, byte compare, run extension
+lane       ``lane_align``        byte alignment of a stream of rows for the
+                                 compare
+lane       ``lane_pack``         literals and trailer into the output ring
+lane       ``lane_drain``        output ring to the egress against credits
+lane       ``lane_ctrl``         ring ownership, sequencing, ``lane_busy``,
+                                 window floor
+=========  ====================  ===============================================
+
+==============  ==============================  =================================  ======================
+level           instances                       SRAMs                              standard cells
+==============  ==============================  =================================  ======================
+``rec_lane``    ``u_lane0`` to ``u_lane3``      2 staging and 2 output             24,000 each (estimate)
+                                                ``fakeram7_64x256``, 2 index
+                                                ``fakeram_256x64``
+``rec_top``     one                             8 history ``fakeram7_256x256``     16,000 of its own
+                                                                                   (estimate)
+==============  ==============================  =================================  ======================
+
+The synthesized cell counts of both levels will be entered here from the runs
+table once the first synthesis of each level has run. Until then the counts
+above are the plan's estimates.
+
+Throughput. A lane examines ``LANE_BYTES`` bytes a cycle, so four lanes
+examine 32 bytes a cycle at ``LANE_BYTES`` = 8, which is one ingress beat.
+At 1.06 GHz that is 32 x 8 x 1.06 = 271 Gb/s on incompressible traffic that
+is spread evenly over the lanes. The sign-off goal is 258 Gb/s measured by the
+testbench. ``LANE_BYTES`` of 7 or 6 would give 237 or 203 Gb/s, below that
+goal.
 
 Streams
 -------
@@ -94,6 +159,17 @@ packet the rule always holds. The ingress never stalls for this rule in the
 middle of a packet. Because W = 2,048 - 512 - 16 = 1,520, no row that a lane
 may still read is overwritten.
 
+The window follows from the ring and the lead. The ingress writes no row at
+or beyond ``oldest + 512``. A lane reads no row below
+``oldest - 1520``, because every packet still in compression starts at or
+after ``oldest``. That lowest row is overwritten only when the head reaches
+``oldest - 1520 + 2048 = oldest + 528``, so the two rules keep 16 rows of
+guard between the writer and the oldest row that can still be read. The lead
+is checked once, at the first beat, against the packet's largest size of 64
+rows, so a packet that has started is never stopped by the rule. A rule
+checked on every beat could stop a packet halfway while the oldest packet in
+compression waits for that same lane, which deadlocks the lane.
+
 Oversize packets. A packet whose 64th beat (``MAX_BEATS``) has no ``tlast``,
 or has ``tlast`` with more than 24 bytes, is dropped. The 64th beat is
 accepted on ``s_axis`` but not appended or sent. The lane instead receives a
@@ -102,6 +178,12 @@ to its ``tlast`` at full rate. The head, the sequence number and the CRC
 state are as before the packet's first beat. The drop is counted in
 ``DROPS``.
 
+A lane starts to encode a packet only after its last beat is staged, so a
+dropped packet inserts nothing into the index and leaves no trace in the
+output. Its first 63 rows were written into the history, but the head did not
+move, so the next packet writes the same rows again, and no window reaches
+them in between.
+
 CRC stamps. The history is divided into 32 segments of 64 rows
 (``SEGMENT_ROWS``). The CRC-32 of IEEE 802.3 (reflected polynomial
 0xEDB88320, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) is computed over
@@ -109,6 +191,15 @@ the 2,048 bytes of each segment in row order and byte order, as the rows are
 appended. When a packet's rows complete a segment (it writes the segment's
 last row), the stamp leaves with that packet's last egress beat. A packet has
 at most 64 rows, so it completes at most one segment.
+
+The far end computes the same CRC over the segment in its mirror and compares
+it with the stamp, which checks 2 KB of mirrored history against 32 bits sent
+once per segment. Compressing many observed bits into the check symbols of a
+cyclic code, and choosing the generator polynomial by the code's detection of
+errors in the information symbols, is discussed in section 2 of "Organizing
+the checking of computations at the outputs of self-dual digital devices with
+cyclic redundancy codes" (published in Russian). The block uses the standard
+polynomial and leaves the choice of checking policy to the far end.
 
 Encoder
 -------
@@ -150,6 +241,56 @@ Verification
   ``cursor = a + L``.
 
 Literals are every byte not covered by a kept reference.
+
+Lane pipeline
+-------------
+
+A lane works on one packet at a time in each stage, in the order in which its
+packets arrived. The rates below are at ``LANE_BYTES`` = 8, where a 32-byte
+row lasts four cycles.
+
+====================  =========================================================
+unit                  work and rate
+====================  =========================================================
+``lane_stage``        writes each beat into the staging ring, one row a cycle,
+                      and queues the packet at its last beat
+``lane_fingerprint``  reads one staging row every four cycles and computes
+                      ``fp`` at eight window ends a cycle, so an anchor group
+                      of 16 window ends takes two cycles
+``lane_index``        looks an anchor up in cycle ``c`` and inserts it in
+                      ``c + 1`` in the same bank; at most one anchor every two
+                      cycles, so a bank sees at most one access a cycle
+``lane_verify``       compares eight bytes a cycle against history rows read
+                      through the crossbar, one row for every 32 bytes of a
+                      run after the first
+``lane_pack``         writes literals, then the trailer, at most one output
+                      row every four cycles
+``lane_drain``        reads one output row a cycle, one for each credit
+====================  =========================================================
+
+Staging and output rings. Each ring has 128 rows (``STAGE_ROWS``,
+``OUT_ROWS``) in two 64x256 banks, with the even rows in one bank and the odd
+rows in the other. A packet takes consecutive rows, wrapping at the ring's
+end, and frees them when the lane is done with it. The staging writer fills
+one row a cycle and so alternates between the banks, which leaves every bank
+free at least every other cycle for the readers, which need one row every
+four cycles. In the output ring the roles are reversed: the drain reads one
+row a cycle and the packer writes at most one row every four cycles.
+
+The rings replace banks that each hold whole packets. A packet's length is
+known only at its last beat, so a bank that holds whole packets must keep 64
+free rows before it can take any packet, which leaves a whole 64-row bank to
+one packet and stalls ingress when one lane receives a long packet while the
+others receive short ones. In a ring a packet uses only the rows that it
+fills, and the first beat needs only 64 free rows anywhere in the ring. The
+128 rows hold two packets of the largest size, one being encoded while the
+next is staged.
+
+The output ring cannot deadlock with the egress. The egress drains packets in
+global order, and a lane fills its output ring in its own order, which is a
+subsequence of the global one. When the next packet in global order is the one
+that a lane is packing, every older packet of that lane has already left, so
+its output ring is empty apart from that packet, which always fits.
 
 Lane interface
 --------------
@@ -209,6 +350,165 @@ Configuration and status
   or clears its index. ``evt_packet`` pulses once for each packet whose
   encoding is complete, with ``evt_raw`` and ``evt_refs``.
 
+The lane's ports are listed below. Every one is timed on the lane's ``clk``,
+which is the top's gated lane clock, and ``rst_n`` is a synchronous input
+driven from a top register.
+
+====================  ====  =====  ====================================================
+port                  dir   bits   use
+====================  ====  =====  ====================================================
+``clk``               in    1      gated lane clock
+``rst_n``             in    1      core reset, low active, synchronous
+``in_valid``          in    1      beat or drop transfer for this lane
+``in_data``           in    256    beat data, shared by the four lanes
+``in_bytes``          in    6      valid bytes of the beat
+``in_last``           in    1      last beat of the packet
+``in_drop``           in    1      drop transfer
+``in_seq``            in    8      sequence number, with ``in_last``
+``in_start_row``      in    24     packet's absolute start row
+``in_free_valid``     out   1      staging rows returned
+``in_free_rows``      out   7      number of rows returned
+``hist_req_valid``    out   1      history read request
+``hist_req_row``      out   11     physical history row
+``hist_req_credit``   in    1      request credit returned at the grant
+``hist_rsp_valid``    in    1      history read response
+``hist_rsp_data``     in    256    row data
+``hist_floor_valid``  out   1      window floor valid
+``hist_floor_row``    out   24     start row of the oldest unverified packet
+``out_desc_valid``    out   1      drain descriptor valid
+``out_desc_seq``      out   8      descriptor's sequence number
+``out_desc_beats``    out   7      descriptor's egress beats
+``out_credit``        in    1      one drain credit
+``out_valid``         out   1      drain beat
+``out_data``          out   256    drain beat data
+``out_bytes``         out   6      valid bytes of the drain beat
+``out_last``          out   1      last drain beat of the packet
+``out_raw``           out   1      packet is raw
+``out_refs``          out   8      references in the packet
+``out_seq``           out   8      packet's sequence number
+``cfg_compress_en``   in    1      from the CTRL shadow
+``cfg_anchor_mask``   in    8      from the CTRL shadow
+``lane_busy``         out   1      lane holds work
+``evt_packet``        out   1      encoding of one packet complete
+``evt_raw``           out   1      that packet is raw
+``evt_refs``          out   8      its references
+``scan_en``           in    1      scan shift enable
+``test_mode``         in    1      scan mode
+``scan_in``           in    4      chain inputs
+``scan_out``          out   4      chain outputs
+====================  ====  =====  ====================================================
+
+Top pipeline
+------------
+
+Ingress
+~~~~~~~
+
+``rec_ingress`` sits in the west column beside the ``s_axis`` pins. A
+two-entry front buffer takes each transfer, so ``s_axis_tready`` is a
+register output. The lane is looked up at the port on a packet's first beat
+from the ``STEER`` shadow and travels with the packet. A first beat is
+admitted when the index clear has ended, the lead rule holds, the packet's
+lane has at least 64 staging credits and fewer than 32 packets are between
+admission and the egress. Every later beat of the packet is admitted at once,
+so a packet that has started passes at one beat a cycle and the port stalls
+only while a first beat waits. The lead check uses floor and head values that
+are two cycles old, so it is applied two rows tighter than the rule. A packet
+sent to a lane counts as pending for 12 cycles, which covers the time until
+the lane's floor shows it at the ingress.
+
+An admitted beat passes two register stages, where the last row is padded with
+zeros and the byte count is formed, and then the beat bus register. The
+append address leaves the second stage one cycle ahead of the bus, so the bank
+write is issued in the cycle in which its data is on the bus. A transfer on
+``s_axis`` reaches the lane's input register four cycles later.
+
+History banks and read crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_history`` registers the address and enable of each bank beside its pins,
+with the append taking its bank ahead of any read. ``rec_xbar`` keeps each
+lane's requests in a four-entry queue in the strip beside the lane, grants the
+oldest request of each lane in a rotating order after the append has taken its
+bank, and follows each grant to the bank and back with a fixed latency. A lane
+therefore sees its responses in request order, and contention only delays
+grants.
+
+The read round trip without contention is counted below by the clock edge at
+which each register captures, from the lane's request register.
+
+====  ===========================  ==================================================
+edge  register                     path in the cycle before it
+====  ===========================  ==================================================
+0     lane ``hist_req`` output     lane logic
+1     request register in the      wire from the lane edge across the strip
+      strip beside the lane
+2     bank pin register            arbitration against the append and the other
+      beside the bank              lanes, then the wire along the strip and channel
+3     bank (SRAM clock)            wire from the pin register into the macro
+4     response register in the     218 ps access, 8:1 bank select (4:1 in each half
+      strip beside the lane        of the row, then 2:1), wire to the strip
+5     lane ``hist_rsp`` input      wire across the strip into the lane edge
+====  ===========================  ==================================================
+
+The round trip is five cycles from the lane's request register to its
+response register, within the six that the requirements allow, and four
+cycles at the lane's pins, which is the lane interface's minimum. The spare
+cycle is kept for a repeater register if the routed wire across the bank row
+needs one.
+
+The access cycle (edge 3 to 4) is the tightest. The cycle is 943 ps less
+28 ps of setup uncertainty, 915 ps. The access is 240 ps with the 10% derate
+of a typical-only view, the select about 70 ps and the wire 150 to 220 ps
+(estimates), which leaves at least 385 ps. The arbitration cycle (edge 1 to
+2) carries the rotating grant and the wire from the strip beside one lane to
+the pin register of a bank as far as the other end of the row, about 300 um
+(estimate). The pin-register cycle (edge 2 to 3) is short, and it gives up
+the SRAM clock tap of at least 60 ps and the macro's setup of 55 ps.
+
+CRC unit and order entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_crc`` takes each appended row from the bus, reduces it to its 32-bit
+contribution in one stage and folds it into the segment state in the next,
+starting each segment from 0xFFFFFFFF. It saves the state at each packet's
+first row and restores it on a drop. A finished segment's stamp is held until
+the commit of the packet that wrote the segment's last row. At each commit it
+writes one order entry: the lane, the clear flag, and the stamp with its
+segment and CRC.
+
+Egress
+~~~~~~
+
+``rec_egress`` keeps the order entries in a 32-entry table indexed by sequence
+number. It takes the next entry, waits until that lane's descriptor shows the
+same sequence number, and gives the lane exactly ``out_desc_beats`` credits,
+one a cycle. The next packet's entry and descriptor are taken while the
+current packet's credits are still being issued, so a change of lane costs no
+cycle. The beats of the draining lane are registered at the egress, pass an
+eight-beat FIFO and leave through the ``m_axis`` output register. The
+sequence number on each last beat is compared with the expected one, and a
+mismatch is counted in ``SEQ_ERR``.
+
+A credit is issued only against a free FIFO slot, so no beat is lost when
+``m_axis_tready`` falls. The slot is held from the credit's issue until the
+beat leaves the FIFO, which takes seven cycles: the credit register, the
+lane's input register, ``DRAIN_LATENCY`` of three, the egress's arrival
+register, the FIFO write, and the pop into the output register. Eight slots
+therefore keep one credit a cycle flowing while ``m_axis_tready`` is high.
+
+The egress also raises a drain request for the lane that it is crediting, or
+will credit next, which keeps that lane's clock gate open.
+
+Registers block
+~~~~~~~~~~~~~~~
+
+``rec_regs`` sits in the channel between the two south lanes beside the
+AXI4-Lite pins, on ``lite_clk``. The CTRL and STEER fields are copied into
+core-domain shadow registers on every ``clk`` edge that falls between two
+``lite_clk`` edges, one ``clk`` cycle after a write, so the copy is taken
+from a register that has been stable for a whole ``clk`` cycle.
+
 Registers
 ---------
 
@@ -257,3 +557,391 @@ valid output is forced low from the cycle that a synchronized reset of either
 domain asserts until the AXI4-Lite reset ends, and ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from the synchronized core reset until the index
 clear ends. Both resets must be held for at least 16 ``clk`` cycles.
+
+Modes
+~~~~~
+
+=========  ==========  =====================================================
+mode       ``clk``     use
+=========  ==========  =====================================================
+``func``   943 ps      normal operation, ``test_mode`` and ``scan_en`` low
+``shift``  10 ns       scan shift at 100 MHz with ``test_mode`` high, every
+                       clock gate open and every chain on one clock
+=========  ==========  =====================================================
+
+``lite_clk`` is a generated clock on the output of the divider's clock gate.
+It is high for one ``clk`` high phase in two and is timed against ``clk``
+without exceptions, because the two are synchronous.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin is on the north edge over the east column, at the northeast
+corner, where the router's clock spine arrives. The root and everything that
+gates whole subtrees sit at the north end of the east column: the divider and
+its gate, and one clock gate per lane with its enable flop placed beside it.
+The lane's enable flop takes the registered OR of the lane's ``lane_busy``,
+the ingress wake for that lane, the egress drain request for that lane, the
+core reset, and an eight-cycle tail after the core reset ends. Every input of
+the OR is itself a register, so the long paths from the lanes and the west
+column end at the enable flop and only the short flop-to-gate path sees the
+early clock of the root.
+
+The wake must open a stopped lane clock before the lane's first beat arrives.
+The ingress raises the wake at the edge that takes the first beat on
+``s_axis``. A register beside the root repeats it one cycle later, the enable
+flop takes it one cycle after that, and the gate passes the lane's first clock
+edge in the cycle after the enable flop. The beat bus register holds the first
+beat three cycles after the wake rises, so the lane's input register captures
+the beat on its second clock edge. The wake therefore leads the bus by three
+cycles. It stays high for 15 cycles after the lane's last beat leaves the
+first ingress stage, and ``lane_busy`` keeps the gate open from then on.
+
+Below the root the tree is built to these limits.
+
+================================  ===================================================
+item                              limit
+================================  ===================================================
+insertion on ``clk``              at most 595 ps, counted flat to every register of
+                                  both levels
+insertion on ``lite_clk``         at most 714 ps
+skew                              within 100 ps, counted flat through the lane's own
+                                  tree
+SRAM clock pins                   at least 60 ps (at FF) ahead of the registers that
+                                  drive the SRAM's inputs, counted after the SRAM's
+                                  own clock gate
+registers at the ports            within 30 ps of their mean arrival, at every corner
+================================  ===================================================
+
+Every SRAM wrapper gates its own macro clock with the macro's access enable,
+because the kit's SRAM view charges energy on every clock edge and an idle
+SRAM must draw none. Every SRAM input needs 50 ps of hold. With 8 ps of hold
+uncertainty against about 32 ps of clock-to-output at FF, a driver on the same
+clock arrival as the macro would need three to five hold buffers on each of
+about 3,300 SRAM inputs. Tapping the macro clock at least 60 ps early turns
+the requirement negative, so clock-to-output alone meets it, and the input
+paths give up that time from their setup slack. Remaining hold buffers are
+counted in the cell figures.
+
+Register enables are mapped to clock gates in synthesis, so that at least 90%
+of flops sit behind a gate and an idle lane's flops see no clock.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - event
+     - what is reset
+     - what the ports do
+   * - ``rst_n`` alone
+     - The core domain, the lanes, the divider (``lite_clk`` stops), the
+       AXI4-Lite interface, CTRL, STEER and the counters. The index banks are
+       cleared after the release.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low until the index clear
+       ends. The ``s_axil`` ready and valid outputs are low until the
+       AXI4-Lite reset ends.
+   * - ``s_axil_aresetn`` alone
+     - The AXI4-Lite interface, CTRL and STEER, and their core-domain shadows
+       one ``clk`` cycle later. Traffic and counters continue.
+     - The ``s_axil`` ready and valid outputs are low until the AXI4-Lite
+       reset ends. The streams continue.
+   * - both
+     - As for ``rst_n`` alone.
+     - As for ``rst_n`` alone.
+
+No port accepts a transfer while the logic behind it is in reset. The
+history contents survive a core reset, but the absolute row count restarts at
+0, the index is cleared and references reach only rows appended since the
+reset. The first packet after a core reset carries the clear flag. A packet
+that is on either stream when a core reset asserts is cut off. The fabric must
+start a new packet on ``s_axis`` after ``s_axis_tready`` rises, and the far
+end must discard a packet left without its last beat. The clear flag on the
+next packet tells it that a core reset took place.
+
+Minimum length. The 16 ``clk`` cycles are counted from the ``rst_n`` pin to
+the last flop that the reset must reach, plus the longest handshake that must
+be empty when the reset ends.
+
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+two-flop synchronizer                                  2
+reset register (``core_reset``, the lane resets and     1
+the AXI4-Lite reset)
+lane clock gate enable flop, forced open by the reset  1
+first lane clock edge through the gate, which resets   1
+the lane's flops
+longest loop between the levels that must drain:       6
+the history read (at most 6), ahead of the drain
+credit loop (5) and the shadow copy (1)
+sum                                                    11
+margin                                                 5
+=====================================================  ======
+
+For ``s_axil_aresetn`` alone the path is shorter: the synchronizer, the reset
+register and at most two ``clk`` cycles to the next ``lite_clk`` edge. Every
+reset is tested at exactly 16 cycles.
+
+Release. The core domain leaves reset three ``clk`` cycles after ``rst_n``
+rises, and the lanes one cycle later, with their clocks held running for
+eight cycles and ``lane_busy`` high from their reset. The divider restarts
+in the first cycle out of reset. The AXI4-Lite reset ends with the fourth
+``lite_clk`` edge after the divider restarts, or after the synchronized
+``s_axil_aresetn`` releases when that is later, which is about 11 ``clk``
+cycles after the later of the two pins rises. After a core reset each lane clears both
+index banks, one address a cycle in both banks at once, which takes 256
+cycles. The ingress waits 272 cycles and then until every lane reports idle,
+and only then raises ``s_axis_tready`` and sets ``STATUS.ready``.
+
+AXI4-Lite outputs in reset. During a core reset alone the divider is held, so
+``lite_clk`` stops and the AXI4-Lite registers keep whatever they held. A
+``bvalid`` or ``rvalid`` that was high would stay high, and the master, whose
+own clock keeps running, would see a response on every one of its cycles.
+The ready and valid outputs are therefore ANDed with the AXI4-Lite reset,
+which is a ``clk`` register and asserts in the same cycle as the core reset,
+so they go low in the cycle after the synchronized reset asserts, whatever
+``lite_clk`` does.
+
+Port timing
+-----------
+
+The port budgets are 425 ps of input and output delay on the AXI4-Stream
+ports and on ``lite_phase`` against ``clk``, and 940 ps on the AXI4-Lite
+ports against ``lite_clk``. They count from the mean clock arrival at the
+block's own port registers, not from the ``clk`` pin.
+
+The rule follows from the insertion delay. A register at the ports with 595 ps
+of insertion launches 595 ps after the ``clk`` pin, while an output budget
+counted from the pin would need the data out by 943 - 425 = 518 ps, which no
+tree of that depth can meet. The neighbours clock their port registers through
+trees of similar depth, so both sides count from the same instant only if they
+agree on it. A tree faster than the fabric's would launch the block's outputs
+before the fabric's registers capture the previous data, which fails hold in
+the system although each side passes its own sign-off. The block therefore
+states the mean insertion delay at its port registers at each corner, and the
+fabric and the AXI4-Lite master build their port registers' clocks to the same
+figure.
+
+=========  ==================================  ========================================
+corner     ``clk`` at the stream and           ``lite_clk`` at the AXI4-Lite registers
+           ``lite_phase`` registers
+=========  ==================================  ========================================
+SS         545 ps                              545 ps
+FF         from the first routed clock tree    from the first routed clock tree
+=========  ==================================  ========================================
+
+545 ps is the 595 ps insertion limit less half of the 100 ps skew limit, so
+the port registers can sit on the mean while no register of the block passes
+the limit. Any padding needed to reach it is added at the root, where it is
+common to every sink. The FF figures are entered here from the first routed
+run.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane is hardened once and timed alone, so the paths across its edge are
+split between the levels. Every lane port except ``rst_n`` has a register at
+the lane edge, and
+the top's register for the port is meant to sit in the strip beside it, so the
+path across the edge is register to register with a buffer and a short wire.
+The lane's budgets count from the mean arrival at its own registers.
+
+=========  =========  =========  ================================================
+ports      max        min        derivation
+=========  =========  =========  ================================================
+inputs     110 ps     20 ps      top clock-to-output 56 ps at SS, a BUFx4 across
+                                 the strip 39 ps and its wire, and at FF no
+                                 faster than 20 ps
+outputs    70 ps      0 ps       wire and buffer to the strip register 50 ps and
+                                 its setup 17 ps at SS, with its 12 ps hold
+                                 covered by the buffer's own delay
+=========  =========  =========  ================================================
+
+The beat bus, the drain bus, the lane resets, the configuration and
+``lane_busy`` are driven or received by registers that are shared by the four
+lanes or placed at the root, not beside the lane. Their paths are longer than
+the lane budget assumes, and they are checked by the top's timing with the
+lane's timing view and by the flat timing script.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is a 1.6:1 rectangle sized so that its standard cells fill 54% of
+the area that the macros and their halos leave, and never smaller than about
+162 x 101 um. The height floor comes from the staging banks: two stacked
+``fakeram7_64x256`` macros are 2 x 46.8 = 93.6 um tall, and the remaining
+7.4 um holds four 1.5 um halos and the 0.54 um core margins, with the pins on
+the south edge. At 1.6:1 the width is 162 um.
+
+=======================  ============  ======  =========  ===========================
+macro                    size (um)     count   halo (um)  place
+=======================  ============  ======  =========  ===========================
+``fakeram7_64x256``      33.25 x 46.8  2       3.0 pin    staging, stacked on the
+                                               1.5 other  west side, MY (pins east)
+``fakeram7_64x256``      33.25 x 46.8  2       3.0 pin    output, stacked on the east
+                                               1.5 other  side, R0 (pins west)
+``fakeram_256x64``       16.72 x 42    2       2.5 pin    index, top middle, pin
+                                               1.5 other  edges facing across 14 um
+=======================  ============  ======  =========  ===========================
+
+At the smallest outline (162 x 101.25 um) the core is about 16,120 um2, the
+keep-outs cover about 8,700 um2, and about 7,400 um2 remain, which at 54% is
+room for about 4,000 um2 of standard cells counted with scan flops (estimate).
+The floorplan script grows the height one row at a time until the synthesized
+cells fit at 54%. The ports are on the south edge on M5: ingress in the west
+third, history, clock, reset, configuration and scan in the middle, and drain
+and status in the east third. The lane uses M1 to M6, with signal routing on
+M2 to M6.
+
+Top
+~~~
+
+The top is about 360 x 315 um and routes on M1 to M7.
+
+::
+
+   +----+--------------+----+--------------+----+
+   | W  | u_lane2  R0  | ch | u_lane3  R0  | E  |   clk and rst_n pins, root,
+   |    +--------------+----+--------------+    |   lane clock gates
+   | c  | strip: crossbar registers          | c  |
+   | o  | B0 B1  B2 B3  B4 B5  B6 B7  banks  | o  |
+   | l  | strip: crossbar registers          | l  |
+   |    +--------------+----+--------------+    |
+   |    | u_lane0  MX  | ch | u_lane1  MX  |    |
+   +----+--------------+----+--------------+----+
+     west edge: s_axis, m_axis
+     south edge at ch: s_axil, lite_phase, s_axil_aresetn, scan
+
+===========================  ================================================
+dimension                    derivation
+===========================  ================================================
+width 360 um                 12 um west column + 162 um lane + 12 um channel
+                             + 162 um lane + 12 um east column
+height about 315 um          2 x 101.25 um lanes + 2 x 12 um strips + 84 um
+                             bank row + 2 x 2.16 um edge rows
+bank row 320 um              four pairs of 2 x 33.25 um banks across a 12 um
+                             pin channel (78.5 um each) with 2 um between the
+                             pairs' backs, centred with 8 um at each end
+===========================  ================================================
+
+The history banks form one east-west row across the middle as four facing
+pairs (MY, then R0), so each pair's pin edges meet across its 12 um channel.
+The north lanes are placed R0 and the south lanes MX, so every lane's port
+edge faces the bank row across a 12 um strip. The strips hold the crossbar's
+request and response registers beside each lane's history ports, and the
+pin channels hold the bank pin registers. The west column holds the stream registers beside the
+``s_axis`` and ``m_axis`` pins, which sit on M4 around the middle of the bank
+row, ingress above and egress below. The east column holds the clock root at
+its north end, below the ``clk`` and ``rst_n`` pins. The channel between the
+south lanes holds ``rec_regs`` beside the AXI4-Lite, ``lite_phase``,
+``s_axil_aresetn`` and scan pins on the south edge.
+
+The long buses run on M6 over the bank row. A 12 um strip has about 770
+horizontal tracks (333 on M2 at 36 nm, 250 on M4 at 48 nm and 187 on M6 at
+64 nm), while the cut between B3 and B4 north of the row needs about 1,190
+signals when each lane has its own ingress, drain and response buses. The
+design therefore shares one beat bus between the lanes and the append, shares
+one drain bus because one lane drains at a time, and selects responses 4:1
+in each half of the row before the wire to the lane. These buses use M6 over
+the banks, which block only M1 to M4, and the bank grid uses M5 and M7 there
+with M6 only for via landings. Pin escape from the banks uses M5 to M7.
+
+Power
+-----
+
+Power and static IR drop are taken at the SS corner (0.63 V, 100 C), where the
+targets are stated, with the SRAMs at their full-rate figures.
+
+===========================  =========  ======  =========
+SRAM                         per macro  count   total
+===========================  =========  ======  =========
+``fakeram7_64x256``          1.5 mW     16      24 mW
+``fakeram_256x64``           1.5 mW     8       12 mW
+``fakeram7_256x256``         4 mW       8       32 mW
+all                                     32      68 mW
+===========================  =========  ======  =========
+
+Standard-cell power at full load comes from the ``+test=workload`` run and is
+entered from the runs table when that run has been analysed.
+
+IR split. The limit is 3% static drop per rail at 1.25 times full-load power.
+The levels' drops add, so the limit is shared as 1.9% at the top and 0.5% in
+the lane, both at full-load power. Static drop scales with load current, so
+their sum of 2.4% becomes 2.4 x 1.25 = 3.0% at 1.25 times full load. At
+0.63 V the shares are 12.0 mV at the top and 3.2 mV in the lane.
+
+========  ==================================================================
+level     grid
+========  ==================================================================
+top       VDD and VSS bumps on M9 in a 50 um checkerboard from (25, 25) um,
+          7 x 6 sites over the die. M8 and M9 straps at 10 um per net, so two
+          of each net pass under every bump. M7 straps reach the lanes' M6
+          pins. Over the bank row M5 and M7 straps reach the banks' M4 pins,
+          with M6 used only for via landings. M1 and M2 rails and M5 and M6
+          straps serve the columns, strips and channels.
+lane      M1 and M2 rails, M5 straps that also reach the macros' M4 pins, and
+          M6 straps that are the lane's power pins.
+========  ==================================================================
+
+Idle power must stay within 15% of full-load standard-cell power, and within
+40% with one lane active. No SRAM enable is asserted in an idle cycle, nor in
+an idle lane at one-lane load.
+
+Test and verification
+---------------------
+
+The reference model (``model/``) encodes and decodes packets bit for bit
+from this specification and writes the directed cases in ``tests/cases``.
+The top-level testbench (``tb/``), written from this specification, drives
+the ports, decodes every egress packet against its own mirror of the history,
+and checks every CRC stamp, the port rules and the counters. Its runs are:
+
+=========================  ===================================================
+run                        what it exercises
+=========================  ===================================================
+``+test=literal``          incompressible packets in groups of four, one to
+                           each lane, 64 to 1,518 bytes, printing the
+                           ingress rate (``FIGURE ingress_gbps``)
+``+test=workload``         fully redundant traffic with every lane matching,
+                           the activity for full-load power
+``+test=idle``             no traffic after reset, for idle power
+``+test=one_lane``         traffic to lane 0 only, for one-lane power
+``+test=mixed``            sizes, gaps, random backpressure, lane imbalance
+``+test=registers``        register access, steering and CTRL changes under
+                           traffic, a write and a read in one cycle
+``+test=drops``            oversize packets, each followed by stamped traffic
+``+test=window``           references near the window edge and across the
+                           history wrap
+``+test=stalls``           long ``m_axis_tready`` stalls with the lead rule
+                           in play
+``+test=resets``           each reset alone and both, at 16 cycles, in both
+                           ``lite_clk`` phases, from a random point, and
+                           under a held read
+``+test=cases``            the directed cases in ``tests/cases``
+=========================  ===================================================
+
+Units whose outputs reach no port are checked by assertions in the RTL, for
+example that an index bank never sees a lookup and an insert in one cycle and
+that an idle lane asserts no SRAM enable.
+
+Scan. Every flop is a scan flop after insertion. Each lane has four chains
+(``scan_in[4i+3:4i]`` for lane ``i``) and the top four more
+(``scan_in[19:16]``), stitched by placement, shifting at 100 MHz in
+``shift`` mode. ``scan_en`` blocks every SRAM access during shift. Until
+insertion the scan outputs are tied low.
+
+Protocol models. The message and ordering rules are model-checked in Murphi
+(``model/murphi``) at the smallest size at which requests collide: two lanes,
+packets of one or two rows, rings of four rows and an eight-row history. The
+message model checks that every staging row has one owner, that the output
+rows stay within the ring, that every row that a verifying packet may read is
+intact and from the current reset epoch, that packets leave exactly once and
+in commit order, and that no state deadlocks. Two decisions can be switched
+off to show their counterexamples: the lead rule at the first beat only, and
+the clearing of a pending packet by its drop.

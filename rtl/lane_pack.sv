@@ -1,0 +1,563 @@
+// Lane literal and trailer packing into the output ring
+
+module lane_pack
+  import rec_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // packet to pack
+  input  logic                   packet_valid,
+  input  logic [10:0]            packet_bytes,
+  input  logic [SEQ_W-1:0]       packet_seq,
+  input  logic [6:0]             packet_ring,
+  output logic                   packet_done,
+
+  // references and end markers from verification
+  input  logic                   ref_push,
+  input  logic                   ref_end,
+  input  logic [10:0]            ref_offset,
+  input  logic [10:0]            ref_length,
+  input  logic [15:0]            ref_distance,
+  output logic [3:0]             ref_space,
+  input  logic [10:0]            decided,
+
+  // staging reads and trailer stash writes
+  output logic                   stage_req,
+  output logic [6:0]             stage_row,
+  output logic                   stage_we,
+  output logic [BEAT_W-1:0]      stage_wdata,
+  input  logic                   stage_grant,
+  input  logic [BEAT_W-1:0]      stage_rdata,
+
+  // output ring writes
+  output logic                   write_req,
+  output logic [6:0]             write_row,
+  output logic [BEAT_W-1:0]      write_data,
+  input  logic                   write_grant,
+
+  // finished packets to the drain
+  input  logic [3:0]             desc_count,
+  input  logic                   row_freed,
+  output logic                   desc_push,
+  output logic [SEQ_W-1:0]       desc_seq,
+  output logic [10:0]            desc_bytes,
+  output logic                   desc_raw,
+  output logic [REF_COUNT_W-1:0] desc_refs,
+
+  // staging rows released
+  output logic                   free_valid,
+  output logic [6:0]             free_rows,
+
+  output logic                   busy
+);
+
+  localparam int DESC_DEPTH = 8;
+  localparam int REF_W      = 1 + 11 + 11 + 16;
+
+  // reference queue
+  logic [REF_W-1:0] head;
+  logic             head_valid;
+  logic             head_empty;
+  logic [2:0]       ref_count;
+  logic             ref_pop;
+  logic             head_end;
+  logic [10:0]      head_offset;
+  logic [10:0]      head_length;
+  logic [15:0]      head_distance;
+
+  lane_fifo #(
+    .WIDTH (REF_W),
+    .DEPTH (4)
+  ) u_refs (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (1'b0),
+    .push      (ref_push),
+    .push_data ({ref_end, ref_offset, ref_length, ref_distance}),
+    .pop       (ref_pop),
+    .head      (head),
+    .empty     (head_empty),
+    .count     (ref_count)
+  );
+
+  assign ref_space  = 4'd4 - 4'(ref_count);
+  assign head_valid = !head_empty;
+  assign {head_end, head_offset, head_length, head_distance} = head;
+
+  // packet state
+  logic                   active;
+  logic                   trailer;
+  logic [10:0]            pos;
+  logic [10:0]            bytes;
+  logic [SEQ_W-1:0]       seq;
+  logic [6:0]             ring;
+  logic [6:0]             rows;
+  logic [REF_COUNT_W-1:0] refs;
+  logic [REF_COUNT_W-1:0] trailer_index;
+  logic [1:0]             stash_fill;
+  logic [3:0][47:0]       stash;
+  logic [5:0]             fill;
+  logic [10:0]            placed;
+  logic                   cache_epoch;
+
+  // output ring and descriptor space
+  logic [7:0] out_held;
+  logic [3:0] desc_pending;
+  logic [1:0] write_credit;
+  logic       start;
+  logic [6:0] rows_new;
+
+  assign rows_new = 7'((12'(packet_bytes) + 12'd31) >> 5);
+  assign start    = !active && packet_valid && 8'd128 - out_held >= {1'b0, rows_new}
+                    && desc_count + desc_pending < 4'(DESC_DEPTH);
+
+  // staging row cache
+  logic [1:0]       cache_valid;
+  logic [5:0]       cache_tag [2];
+  logic [255:0]     cache_data [2];
+  logic             last_select;
+  logic             fill_inflight;
+  logic [5:0]       fill_tag;
+  logic             fill_epoch;
+  logic             port_busy;
+  logic             stash_wait;
+
+  // segment choice
+  logic [11:0] chunk_end;
+  logic [10:0] lit_limit;
+  logic [10:0] lit_end;
+  logic        lit_known;
+  logic        skip;
+  logic        literal;
+  logic        trailer_seg;
+  logic        to_trailer;
+  logic        final_seg;
+  logic        issue;
+  logic [5:0]  need_row;
+  logic        need_valid;
+  logic [1:0]  hit;
+  logic        select;
+  logic [3:0]  seg_count;
+  logic [2:0]  seg_start;
+  logic [1:0]  seg_word;
+  logic [6:0]  fill_sum;
+  logic        seg_cross;
+  logic        seg_partial;
+  logic [1:0]  seg_writes;
+  logic        writes_ok;
+  logic [5:0]  stash_rows;
+  logic [5:0]  row_limit;
+
+  assign port_busy  = stage_req || fill_inflight;
+  assign stash_wait = stage_req && stage_we;
+
+  assign chunk_end = {1'b0, pos[10:3], 3'b000} + 12'd8;
+  assign lit_limit = (head_valid && !head_end) ? head_offset : bytes;
+  assign lit_end   = (12'(lit_limit) < chunk_end) ? lit_limit : chunk_end[10:0];
+  assign lit_known = head_valid ? (head_end || lit_end != bytes)
+                                : (lit_end != bytes && decided >= lit_end);
+
+  assign need_row   = trailer ? trailer_index[7:2] : pos[10:5];
+  assign need_valid = active && (trailer || pos != bytes);
+  assign hit[0]     = cache_valid[0] && cache_tag[0] == need_row;
+  assign hit[1]     = cache_valid[1] && cache_tag[1] == need_row;
+  assign select     = hit[1];
+
+  assign skip        = active && !trailer && head_valid && !head_end && pos == head_offset
+                       && !stash_wait && !(stash_fill == 2'd3 && port_busy);
+  assign literal     = active && !trailer && !skip && pos < lit_end && lit_known && (|hit);
+  assign to_trailer  = active && !trailer && head_valid && head_end && refs != '0 && !port_busy
+                       && (pos == bytes || (issue && lit_end == bytes));
+  assign trailer_seg = active && trailer && (|hit) && !stash_wait;
+
+  // segment bytes and the output rows that it completes
+  assign seg_count  = trailer ? 4'd8 : 4'(lit_end - pos);
+  assign seg_start  = trailer ? 3'd0 : pos[2:0];
+  assign seg_word   = trailer ? trailer_index[1:0] : pos[4:3];
+  assign final_seg  = trailer ? (trailer_index == refs - 1'b1)
+                              : (lit_end == bytes && head_valid && head_end && refs == '0);
+  assign fill_sum   = {1'b0, fill} + 7'(seg_count);
+  assign seg_cross  = fill_sum[6:5] != {1'b0, fill[5]};
+  assign seg_partial = final_seg && fill_sum[4:0] != '0;
+  assign seg_writes = 2'(seg_cross) + 2'(seg_partial);
+  assign writes_ok  = seg_writes <= write_credit;
+  assign issue      = (literal || trailer_seg) && writes_ok;
+
+  assign ref_pop     = (skip) || (to_trailer) || (issue && final_seg && !trailer);
+  assign packet_done = issue && final_seg;
+
+  // packet control
+  logic [11:0] out_total;
+  logic [6:0]  out_rows;
+
+  assign out_total = {1'b0, placed} + 12'(seg_count);
+  assign out_rows  = 7'((out_total + 12'd31) >> 5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active       <= 1'b0;
+      trailer      <= 1'b0;
+      stash_fill   <= '0;
+      refs         <= '0;
+      cache_epoch  <= 1'b0;
+    end else begin
+      if (start) begin
+        active      <= 1'b1;
+        trailer     <= 1'b0;
+        refs        <= '0;
+        stash_fill  <= '0;
+        cache_epoch <= !cache_epoch;
+      end else if (packet_done) begin
+        active <= 1'b0;
+      end
+      if (to_trailer) begin
+        trailer     <= 1'b1;
+        cache_epoch <= !cache_epoch;
+      end
+      if (skip) begin
+        refs       <= refs + 1'b1;
+        stash_fill <= stash_fill + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pos    <= '0;
+      bytes  <= packet_bytes;
+      seq    <= packet_seq;
+      ring   <= packet_ring;
+      rows   <= rows_new;
+      fill   <= '0;
+      placed <= '0;
+    end else begin
+      if (skip) begin
+        pos <= head_offset + head_length;
+        stash[stash_fill] <= {head_distance, 5'd0, head_length, 5'd0, head_offset};
+      end else if (literal && writes_ok) begin
+        pos <= lit_end;
+      end
+      if (to_trailer) begin
+        trailer_index <= '0;
+      end else if (trailer_seg && writes_ok) begin
+        trailer_index <= trailer_index + 1'b1;
+      end
+      if (issue) begin
+        fill   <= fill_sum[5:0];
+        placed <= out_total[10:0];
+      end
+    end
+  end
+
+  // output ring rows held, and descriptors not yet pushed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_held     <= '0;
+      desc_pending <= '0;
+    end else begin
+      out_held <= out_held + (start ? {1'b0, rows_new} : 8'd0)
+                  - ((issue && final_seg) ? {1'b0, rows - out_rows} : 8'd0)
+                  - 8'(row_freed);
+      desc_pending <= desc_pending + 4'(start) - 4'(desc_push);
+    end
+  end
+
+  // staging port: stash writes first, then cache fills
+  logic       stash_full_write;
+  logic       stash_flush_write;
+  logic       miss;
+  logic       prefetch;
+  logic [5:0] fetch_tag;
+
+  assign stash_rows = 6'((9'(refs) + 9'd3) >> 2);
+  assign row_limit  = trailer ? stash_rows : rows[5:0];
+
+  assign stash_full_write  = skip && stash_fill == 2'd3;
+  assign stash_flush_write = to_trailer && stash_fill != 2'd0;
+  assign miss      = need_valid && !(|hit) && !stash_wait;
+  assign prefetch  = need_valid && (|hit) && !(cache_valid[0] && cache_tag[0] == need_row + 1'b1)
+                     && !(cache_valid[1] && cache_tag[1] == need_row + 1'b1)
+                     && {1'b0, need_row + 1'b1} < {1'b0, row_limit} && need_row != 6'd63;
+  assign fetch_tag = miss ? need_row : need_row + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_req     <= 1'b0;
+      fill_inflight <= 1'b0;
+    end else begin
+      fill_inflight <= stage_req && stage_grant && !stage_we;
+      if (stage_req && stage_grant) begin
+        stage_req <= 1'b0;
+      end else if (stash_full_write || stash_flush_write) begin
+        stage_req <= 1'b1;
+      end else if (!port_busy && !start && !to_trailer && (miss || prefetch)) begin
+        stage_req <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(stage_req && stage_grant)) begin
+      if (stash_full_write || stash_flush_write) begin
+        stage_row <= ring + 7'(refs[7:2]);
+        stage_we  <= 1'b1;
+      end else if (!port_busy && !start && !to_trailer && (miss || prefetch)) begin
+        stage_row  <= ring + 7'(fetch_tag);
+        stage_we   <= 1'b0;
+        fill_tag   <= fetch_tag;
+        fill_epoch <= cache_epoch;
+      end
+    end
+  end
+
+  // The stash row is written in the cycle of the skip that completes it, so
+  // its last slot comes straight from the reference head.
+  logic [3:0][47:0] stash_row;
+
+  always_comb begin
+    stash_row = stash;
+    if (skip) begin
+      stash_row[stash_fill] = {head_distance, 5'd0, head_length, 5'd0, head_offset};
+    end
+  end
+
+  logic [3:0][63:0] stash_word;
+  logic [255:0]     stash_data;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      stash_word[j] = {16'd0, stash_row[j]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stash_full_write || stash_flush_write) begin
+      stash_data <= stash_word;
+    end
+  end
+
+  assign stage_wdata = stash_data;
+
+  // cache fill, never into the entry that the current segment reads
+  logic fill_target;
+  logic fill_install;
+
+  assign fill_install = fill_inflight && fill_epoch == cache_epoch;
+  assign fill_target  = issue ? !select : (hit[0] ? 1'b1 : (hit[1] ? 1'b0 : !last_select));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= '0;
+      last_select <= 1'b0;
+    end else begin
+      if (issue) begin
+        last_select <= select;
+      end
+      if (start || to_trailer) begin
+        cache_valid <= '0;
+      end else if (fill_install) begin
+        cache_valid[fill_target] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_install) begin
+      cache_tag[fill_target]  <= fill_tag;
+      cache_data[fill_target] <= stage_rdata;
+    end
+  end
+
+  // write credits for the two-row write queue
+  logic [1:0] credit_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_credit <= 2'd2;
+    end else begin
+      write_credit <= write_credit - (issue ? seg_writes : 2'd0) + credit_return;
+    end
+  end
+
+  // segment register
+  logic                   s1_valid;
+  logic                   s1_select;
+  logic [1:0]             s1_word;
+  logic [2:0]             s1_start;
+  logic [3:0]             s1_count;
+  logic [5:0]             s1_fill;
+  logic                   s1_final;
+  logic [10:0]            s1_total;
+  logic [REF_COUNT_W-1:0] s1_refs;
+  logic [SEQ_W-1:0]       s1_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      s1_select <= select;
+      s1_word   <= seg_word;
+      s1_start  <= seg_start;
+      s1_count  <= seg_count;
+      s1_fill   <= fill;
+      s1_final  <= final_seg;
+      s1_total  <= out_total[10:0];
+      s1_refs   <= refs;
+      s1_seq    <= seq;
+    end
+  end
+
+  // word register
+  logic                   s2_valid;
+  logic [63:0]            s2_word;
+  logic [2:0]             s2_start;
+  logic [3:0]             s2_count;
+  logic [5:0]             s2_fill;
+  logic                   s2_final;
+  logic [10:0]            s2_total;
+  logic [REF_COUNT_W-1:0] s2_refs;
+  logic [SEQ_W-1:0]       s2_seq;
+  logic [255:0]           s1_row;
+
+  assign s1_row = s1_select ? cache_data[1] : cache_data[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_word  <= s1_row[64 * s1_word +: 64];
+      s2_start <= s1_start;
+      s2_count <= s1_count;
+      s2_fill  <= s1_fill;
+      s2_final <= s1_final;
+      s2_total <= s1_total;
+      s2_refs  <= s1_refs;
+      s2_seq   <= s1_seq;
+    end
+  end
+
+  // place the bytes at the fill position
+  logic [63:0][7:0] acc;
+  logic [63:0][7:0] acc_next;
+  logic [7:0][7:0]  rotated;
+  logic [2:0]       rotate;
+  logic [6:0]       s2_sum;
+  logic             s2_cross;
+  logic             s2_partial;
+
+  assign rotate = s2_fill[2:0] - s2_start;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      rotated[x] = s2_word[8 * 3'(3'(x) - rotate) +: 8];
+    end
+    acc_next = acc;
+    for (int q = 0; q < 64; q++) begin
+      if (6'(6'(q) - s2_fill) < 6'(s2_count)) begin
+        acc_next[q] = rotated[q % 8];
+      end
+    end
+  end
+
+  assign s2_sum     = {1'b0, s2_fill} + 7'(s2_count);
+  assign s2_cross   = s2_sum[6:5] != {1'b0, s2_fill[5]};
+  assign s2_partial = s2_final && s2_sum[4:0] != '0;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      acc <= acc_next;
+    end
+  end
+
+  // write queue: row data, and the descriptor on a packet's last row
+  localparam int WQ_W = 256 + 1 + 11 + REF_COUNT_W + SEQ_W;
+
+  logic [WQ_W-1:0]  wq_entry [2];
+  logic             wq_head;
+  logic             wq_tail;
+  logic [1:0]       wq_count;
+  logic [1:0]       wq_push;
+  logic [WQ_W-1:0]  wq_data [2];
+  logic [6:0]       out_row;
+  logic [255:0]     half_full;
+  logic [255:0]     half_partial;
+  logic [31:0]      keep;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      keep[k] = 5'(k) < s2_sum[4:0];
+    end
+    half_full = s2_fill[5] ? acc_next[63:32] : acc_next[31:0];
+    for (int k = 0; k < 32; k++) begin
+      half_partial[8*k +: 8] = keep[k] ? (s2_sum[5] ? acc_next[32 + k] : acc_next[k]) : 8'd0;
+    end
+  end
+
+  // a segment may finish one half and, as the packet's end, start the other
+  assign wq_push[0] = s2_valid && (s2_cross || s2_partial);
+  assign wq_push[1] = s2_valid && s2_cross && s2_partial;
+  assign wq_data[0] = {s2_cross ? half_full : half_partial, s2_cross ? (s2_final && !s2_partial) : 1'b1,
+                       s2_total, s2_refs, s2_seq};
+  assign wq_data[1] = {half_partial, 1'b1, s2_total, s2_refs, s2_seq};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wq_head  <= 1'b0;
+      wq_tail  <= 1'b0;
+      wq_count <= '0;
+      out_row  <= '0;
+    end else begin
+      wq_tail  <= wq_tail + 1'(wq_push[0]) + 1'(wq_push[1]);
+      wq_head  <= wq_head + 1'(write_req && write_grant);
+      wq_count <= wq_count + 2'(wq_push[0]) + 2'(wq_push[1]) - 2'(write_req && write_grant);
+      out_row  <= out_row + 7'(write_req && write_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wq_push[0]) begin
+      wq_entry[wq_tail] <= wq_data[0];
+    end
+    if (wq_push[1]) begin
+      wq_entry[!wq_tail] <= wq_data[1];
+    end
+  end
+
+  logic [WQ_W-1:0] wq_out;
+  logic            wq_last;
+
+  assign wq_out     = wq_entry[wq_head];
+  assign write_req  = wq_count != '0;
+  assign write_row  = out_row;
+  assign write_data = wq_out[WQ_W-1 -: 256];
+  assign wq_last    = wq_out[WQ_W-257];
+
+  assign credit_return = 2'(write_req && write_grant);
+
+  // descriptor after the packet's last row is written
+  assign desc_push  = write_req && write_grant && wq_last;
+  assign desc_bytes = wq_out[REF_COUNT_W + SEQ_W +: 11];
+  assign desc_refs  = wq_out[SEQ_W +: REF_COUNT_W];
+  assign desc_seq   = wq_out[SEQ_W-1:0];
+  assign desc_raw   = desc_refs == '0;
+
+  // staging rows are free once the last segment has its data
+  assign free_valid = packet_done;
+  assign free_rows  = rows;
+
+  assign busy = active || s1_valid || s2_valid || wq_count != '0 || port_busy || head_valid;
+
+endmodule

@@ -1,0 +1,143 @@
+// Clocks and resets
+
+module rec_clocks
+  import rec_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             s_axil_aresetn,
+  input  logic             test_mode,
+
+  // lane activity
+  input  logic [LANES-1:0] lane_busy,
+  input  logic [LANES-1:0] wake,
+  input  logic [LANES-1:0] drain,
+
+  // core domain
+  output logic             core_reset,
+  output logic             core_reset_next,
+  output logic [LANES-1:0] lane_rst_n,
+  output logic [LANES-1:0] lane_busy_seen,
+  output logic [LANES-1:0] lane_clk,
+
+  // AXI4-Lite domain
+  output logic             lite_clk,
+  output logic             lite_reset,
+  output logic             lite_phase
+);
+
+  localparam int LITE_RESET_EDGES = 4;
+  localparam int RESET_TAIL       = 8;
+
+  logic             core_sync_n;
+  logic             axil_sync_n;
+  logic             axil_reset;
+  logic             divide;
+  logic [2:0]       lite_edges;
+  logic [2:0]       lite_edges_next;
+  logic [3:0]       reset_tail;
+  logic [LANES-1:0] wake_east;
+  logic [LANES-1:0] gate_enable;
+
+  // synchronize both resets
+  rec_sync u_core_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_sync_n)
+  );
+
+  rec_sync u_axil_sync (
+    .clk (clk),
+    .d   (s_axil_aresetn),
+    .q   (axil_sync_n)
+  );
+
+  assign core_reset_next = ~core_sync_n;
+
+  // register the synchronized resets
+  always_ff @(posedge clk) begin
+    core_reset <= ~core_sync_n;
+    axil_reset <= ~axil_sync_n;
+  end
+
+  // drive each lane reset from its own register, one cycle behind the core
+  always_ff @(posedge clk) begin
+    lane_rst_n <= {LANES{~core_reset}};
+  end
+
+  // divide by two, stopped in core reset
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      divide     <= 1'b0;
+      lite_phase <= 1'b0;
+    end else begin
+      divide     <= ~divide;
+      lite_phase <= ~lite_phase;
+    end
+  end
+
+  rec_clock_gate u_lite_gate (
+    .clk         (clk),
+    .enable      (divide),
+    .test_enable (test_mode),
+    .gclk        (lite_clk)
+  );
+
+  // count AXI4-Lite edges after the divider starts
+  always_comb begin
+    lite_edges_next = lite_edges;
+    if (core_reset || axil_reset) begin
+      lite_edges_next = '0;
+    end else if (divide && (lite_edges != 3'(LITE_RESET_EDGES))) begin
+      lite_edges_next = lite_edges + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lite_edges <= lite_edges_next;
+  end
+
+  // The AXI4-Lite reset asserts at the same edge as either registered
+  // reset, so it is taken from the synchronizer outputs.
+  always_ff @(posedge clk) begin
+    lite_reset <= ~core_sync_n | ~axil_sync_n | (lite_edges_next != 3'(LITE_RESET_EDGES));
+  end
+
+  // keep the lane clocks running just after reset
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_tail <= 4'(RESET_TAIL);
+    end else if (reset_tail != '0) begin
+      reset_tail <= reset_tail - 4'd1;
+    end
+  end
+
+  // capture lane status
+  always_ff @(posedge clk) begin
+    lane_busy_seen <= lane_busy;
+  end
+
+  // repeat the wake beside the root
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wake_east <= '0;
+    end else begin
+      wake_east <= wake;
+    end
+  end
+
+  // lane root gates and their enables
+  always_ff @(posedge clk) begin
+    gate_enable <= lane_busy_seen | wake_east | drain | {LANES{core_reset | (reset_tail != '0)}};
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate
+    rec_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (gate_enable[lane]),
+      .test_enable (test_mode),
+      .gclk        (lane_clk[lane])
+    );
+  end
+
+endmodule

@@ -1,0 +1,204 @@
+// History read crossbar
+
+module rec_xbar
+  import rec_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  core_reset,
+
+  // lane requests and responses
+  input  logic [LANES-1:0]                      hist_req_valid,
+  input  logic [LANES-1:0][HIST_ROW_W-1:0]      hist_req_row,
+  output logic [LANES-1:0]                      hist_req_credit,
+  output logic [LANES-1:0]                      hist_rsp_valid,
+  output logic [LANES-1:0][BEAT_W-1:0]          hist_rsp_data,
+
+  // append, which has priority at its bank
+  input  logic                                  append_valid,
+  input  logic [2:0]                            append_bank,
+
+  // bank ports
+  output logic [HIST_BANKS-1:0]                 read_valid,
+  output logic [HIST_BANKS-1:0][7:0]            read_address,
+  input  logic [HIST_BANKS-1:0][BEAT_W-1:0]     bank_data
+);
+
+  localparam int QUEUE_W = 2;
+
+  logic [LANES-1:0]                                     request_valid;
+  logic [LANES-1:0][HIST_ROW_W-1:0]                     request_row;
+  logic [LANES-1:0][HIST_REQ_DEPTH-1:0][HIST_ROW_W-1:0] queue;
+  logic [LANES-1:0][2:0]                                queue_count;
+  logic [LANES-1:0][QUEUE_W-1:0]                        queue_read;
+  logic [LANES-1:0][QUEUE_W-1:0]                        queue_write;
+  logic [LANES-1:0]                                     queue_empty;
+  logic [LANES-1:0]                                     queue_push;
+  logic [LANES-1:0]                                     queue_pop;
+
+  logic [LANES-1:0]                  head_valid;
+  logic [LANES-1:0][HIST_ROW_W-1:0]  head_row;
+  logic [LANES-1:0]                  grant;
+  logic [LANE_W-1:0]                 priority_lane;
+  logic [HIST_BANKS-1:0]             bank_taken;
+
+  logic [LANES-1:0]                  pin_valid;
+  logic [LANES-1:0][2:0]             pin_bank;
+  logic [LANES-1:0]                  access_valid;
+  logic [LANES-1:0][HIST_BANKS-1:0]  access_select;
+
+  // capture the lane requests beside each lane
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= hist_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (hist_req_valid[l]) begin
+        request_row[l] <= hist_req_row[l];
+      end
+    end
+  end
+
+  // present the oldest request of each lane, bypassing an empty queue
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      queue_empty[l] = queue_count[l] == '0;
+      head_valid[l]  = ~queue_empty[l] | request_valid[l];
+      head_row[l]    = queue_empty[l] ? request_row[l] : queue[l][queue_read[l]];
+    end
+  end
+
+  // grant in rotating order, after the append has taken its bank
+  always_comb begin
+    bank_taken = '0;
+    grant      = '0;
+    if (append_valid) begin
+      bank_taken[append_bank] = 1'b1;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANE_W-1:0] l;
+      l = priority_lane + LANE_W'(i);
+      if (head_valid[l] & ~bank_taken[head_row[l][2:0]]) begin
+        grant[l]                        = 1'b1;
+        bank_taken[head_row[l][2:0]]    = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      priority_lane <= '0;
+    end else begin
+      priority_lane <= priority_lane + LANE_W'(1);
+    end
+  end
+
+  // steer each grant to its bank
+  always_comb begin
+    read_valid   = '0;
+    read_address = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l]) begin
+        read_valid[head_row[l][2:0]]   = 1'b1;
+        read_address[head_row[l][2:0]] = head_row[l][HIST_ROW_W-1:3];
+      end
+    end
+  end
+
+  // queue requests that were not granted on arrival
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      queue_pop[l]  = grant[l] & ~queue_empty[l];
+      queue_push[l] = request_valid[l] & ~(grant[l] & queue_empty[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_count <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        queue_count[l] <= queue_count[l] + 3'(queue_push[l]) - 3'(queue_pop[l]);
+        if (queue_pop[l]) begin
+          queue_read[l] <= queue_read[l] + QUEUE_W'(1);
+        end
+        if (queue_push[l]) begin
+          queue_write[l] <= queue_write[l] + QUEUE_W'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (queue_push[l]) begin
+        queue[l][queue_write[l]] <= request_row[l];
+      end
+    end
+  end
+
+  // return a credit with each grant
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      hist_req_credit <= '0;
+    end else begin
+      hist_req_credit <= grant;
+    end
+  end
+
+  // follow each grant to the bank access and the response
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pin_valid      <= '0;
+      access_valid   <= '0;
+      hist_rsp_valid <= '0;
+    end else begin
+      pin_valid      <= grant;
+      access_valid   <= pin_valid;
+      hist_rsp_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l]) begin
+        pin_bank[l] <= head_row[l][2:0];
+      end
+      if (pin_valid[l]) begin
+        for (int b = 0; b < HIST_BANKS; b++) begin
+          access_select[l][b] <= pin_bank[l] == 3'(b);
+        end
+      end
+    end
+  end
+
+  // Select 4:1 in each half of the bank row, then 2:1. The selects are one
+  // hot, so each step is an AND-OR and the last is a plain OR.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (access_valid[l]) begin
+        logic [BEAT_W-1:0] west;
+        logic [BEAT_W-1:0] east;
+        west = '0;
+        east = '0;
+        for (int b = 0; b < HIST_BANKS / 2; b++) begin
+          west = west | ({BEAT_W{access_select[l][b]}} & bank_data[b]);
+          east = east | ({BEAT_W{access_select[l][b + HIST_BANKS / 2]}} & bank_data[b + HIST_BANKS / 2]);
+        end
+        hist_rsp_data[l] <= west | east;
+      end
+    end
+  end
+
+  // the lane's request credits bound the queue
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (core_reset) queue_count[l] <= 3'(HIST_REQ_DEPTH));
+  end
+
+endmodule
