@@ -134,10 +134,6 @@ settled and say where.
   first routed clock tree.
 * The tolerance to which the fabric and the AXI4-Lite master match the stated
   arrival is to be agreed.
-* The ready and valid outputs of ``s_axil`` are forced low by a ``clk``
-  register, which can change one ``clk`` cycle before a ``lite_clk`` edge.
-  That path has 943 - 940 = 3 ps of budget against the AXI4-Lite output delay
-  and needs either a design change or a constraint with a written reason.
 * The make target that writes the views, and the paths of the views, are
   not yet in the Makefile.
 * Standard-cell power, IR results and the sign-off status of both levels are

@@ -552,9 +552,16 @@ mode ``test_mode`` opens every clock gate, so ``lite_clk`` equals ``clk``.
 domain, the AXI4-Lite domain, the divider and the lanes. ``s_axil_aresetn``
 is synchronized on ``clk`` and resets the AXI4-Lite interface and the CTRL
 and STEER registers only. The AXI4-Lite reset is held until four
-``lite_clk`` edges after the divider restarts. Every ``s_axil`` ready and
-valid output is forced low from the cycle that a synchronized reset of either
-domain asserts until the AXI4-Lite reset ends, and ``s_axis_tready`` and
+``lite_clk`` edges after the divider restarts. A synchronized reset of either
+domain is taken at the next ``clk`` edge that is also a ``lite_clk`` edge
+(within one extra cycle), or after three cycles when the divider is stopped.
+Every ``s_axil`` ready and valid output is forced low from that edge until the
+AXI4-Lite reset ends. The force comes from a ``clk`` register because
+``lite_clk`` stops while the divider is held in core reset, and the AXI4-Lite
+flops cannot take their reset before the divider restarts. Because that
+register changes only at ``lite_clk`` edges, its path to the outputs has a
+whole ``lite_clk`` cycle, and an assertion in ``rec_clocks`` checks the rule
+in every simulation. ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from the synchronized core reset until the index
 clear ends. Both resets must be held for at least 16 ``clk`` cycles.
 

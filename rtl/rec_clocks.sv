@@ -32,12 +32,19 @@ module rec_clocks
   logic             core_sync_n;
   logic             axil_sync_n;
   logic             axil_reset;
+  logic [2:0]       core_wait;
+  logic [2:0]       axil_wait;
+  logic             core_take;
+  logic             axil_take;
+  logic             core_reset_d;
+  logic             axil_reset_d;
   logic             divide;
   logic [2:0]       lite_edges;
   logic [2:0]       lite_edges_next;
   logic [3:0]       reset_tail;
   logic [LANES-1:0] wake_east;
   logic [LANES-1:0] gate_enable;
+  logic             reset_seen;
 
   // synchronize both resets
   rec_sync u_core_sync (
@@ -54,10 +61,23 @@ module rec_clocks
 
   assign core_reset_next = ~core_sync_n;
 
+  // A reset is taken only at an edge where lite_clk also rises, so the
+  // AXI4-Lite outputs that it forces low change on lite_clk's timing. With
+  // the divider stopped or unknown, it is taken after three cycles instead.
+  always_ff @(posedge clk) begin
+    core_wait <= {core_wait[1:0], ~core_sync_n};
+    axil_wait <= {axil_wait[1:0], ~axil_sync_n};
+  end
+
+  assign core_take    = divide | core_reset | core_wait[2];
+  assign axil_take    = divide | axil_reset | axil_wait[2];
+  assign core_reset_d = core_take ? ~core_sync_n : core_reset;
+  assign axil_reset_d = axil_take ? ~axil_sync_n : axil_reset;
+
   // register the synchronized resets
   always_ff @(posedge clk) begin
-    core_reset <= ~core_sync_n;
-    axil_reset <= ~axil_sync_n;
+    core_reset <= core_reset_d;
+    axil_reset <= axil_reset_d;
   end
 
   // drive each lane reset from its own register, one cycle behind the core
@@ -97,11 +117,21 @@ module rec_clocks
     lite_edges <= lite_edges_next;
   end
 
-  // The AXI4-Lite reset asserts at the same edge as either registered
-  // reset, so it is taken from the synchronizer outputs.
+  // assert the AXI4-Lite reset at the same edge as either registered reset
   always_ff @(posedge clk) begin
-    lite_reset <= ~core_sync_n | ~axil_sync_n | (lite_edges_next != 3'(LITE_RESET_EDGES));
+    lite_reset <= core_reset_d | axil_reset_d | (lite_edges_next != 3'(LITE_RESET_EDGES));
   end
+
+  // The top's constraints give the path from lite_reset to the AXI4-Lite
+  // outputs a lite_clk cycle, which holds only while it changes at lite_clk
+  // edges. Before the first core reset the registers start at random.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) (reset_seen && $changed(lite_reset)) |-> $past(divide));
 
   // keep the lane clocks running just after reset
   always_ff @(posedge clk) begin

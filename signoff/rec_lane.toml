@@ -1,0 +1,36 @@
+include = "signoff/rec_lane.limits.toml"
+design = "designs/rec_lane.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rec_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rec_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched by placement"
+
+# port budgets from the top's registers beside the lane edge (see the lane constraints)
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.11]
+output_ns = [0.0, 0.07]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[files]
+synth = "build/synth/rec_lane.v"
+odb = "build/rec_lane/5_place.odb"
