@@ -1,0 +1,5 @@
+# Bigeye-REC testbench
+
+.PHONY: bench
+bench:
+	tb/run.sh
