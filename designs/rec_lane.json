@@ -32,11 +32,37 @@
   },
   "bench": {
     "top": "rec_top_tb",
-    "files": [],
+    "files": [
+      "rtl/rec_clocks.sv",
+      "rtl/rec_crc.sv",
+      "rtl/rec_egress.sv",
+      "rtl/rec_history.sv",
+      "rtl/rec_ingress.sv",
+      "rtl/rec_regs.sv",
+      "rtl/rec_xbar.sv",
+      "rtl/rec_top.sv",
+      "rtl/rec_sram_256x256.sv",
+      "tb/rec_top_tb.sv"
+    ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=literal",
+      "+test=workload",
+      "+test=idle",
+      "+test=one_lane",
+      "+test=mixed +seed=1",
+      "+test=registers +seed=2",
+      "+test=drops +seed=3",
+      "+test=window +seed=4",
+      "+test=stalls +seed=5",
+      "+test=resets +seed=6",
+      "+test=resets +seed=7 +core_only",
+      "+test=cases +cases=cross_lane,mixed_lanes,oversize_drop,raw_single,repeat_one_lane,run_limit,segment_stamp,sizes,window_edge,zero_padding"
     ]
   },
   "spec": "doc/spec.rst",

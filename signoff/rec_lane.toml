@@ -17,6 +17,11 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# the top's history banks, simulated in the top's bench around the lane
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }

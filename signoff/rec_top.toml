@@ -1,0 +1,82 @@
+include = "signoff/rec_top.limits.toml"
+design = "designs/rec_top.json"
+patience = 3
+
+# the hardened lane's views
+[vars]
+lane = "build/rec_lane"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rec_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rec_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+# the lane's SRAMs, simulated inside the lane RTL
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rec_lane"
+lef = "$lane/rec_lane.lef"
+gds = "$lane/rec_lane.gds"
+lib = { slow = "$lane/rec_lane_SS.lib", fast = "$lane/rec_lane_FF.lib" }
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched by placement"
+
+# asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axil_aresetn"]
+reason = "outside resets, each into a rec_sync in rec_clocks"
+
+# bumps: a 50 um checkerboard from (25, 25), VDD where the column and row indices
+# add up to an even number; each bump feeds the two M9 straps of its net under its
+# 16 um pad (VDD straps on 2.5 + 10k um, VSS on 7.5 + 10k um)
+[power]
+sources.VDD = [
+  ["M9", 22.5, 25.0], ["M9", 32.5, 25.0], ["M9", 22.5, 125.0], ["M9", 32.5, 125.0],
+  ["M9", 22.5, 225.0], ["M9", 32.5, 225.0], ["M9", 72.5, 75.0], ["M9", 82.5, 75.0],
+  ["M9", 72.5, 175.0], ["M9", 82.5, 175.0], ["M9", 72.5, 275.0], ["M9", 82.5, 275.0],
+  ["M9", 122.5, 25.0], ["M9", 132.5, 25.0], ["M9", 122.5, 125.0], ["M9", 132.5, 125.0],
+  ["M9", 122.5, 225.0], ["M9", 132.5, 225.0], ["M9", 172.5, 75.0], ["M9", 182.5, 75.0],
+  ["M9", 172.5, 175.0], ["M9", 182.5, 175.0], ["M9", 172.5, 275.0], ["M9", 182.5, 275.0],
+  ["M9", 222.5, 25.0], ["M9", 232.5, 25.0], ["M9", 222.5, 125.0], ["M9", 232.5, 125.0],
+  ["M9", 222.5, 225.0], ["M9", 232.5, 225.0], ["M9", 272.5, 75.0], ["M9", 282.5, 75.0],
+  ["M9", 272.5, 175.0], ["M9", 282.5, 175.0], ["M9", 272.5, 275.0], ["M9", 282.5, 275.0],
+  ["M9", 322.5, 25.0], ["M9", 332.5, 25.0], ["M9", 322.5, 125.0], ["M9", 332.5, 125.0],
+  ["M9", 322.5, 225.0], ["M9", 332.5, 225.0],
+]
+sources.VSS = [
+  ["M9", 17.5, 75.0], ["M9", 27.5, 75.0], ["M9", 17.5, 175.0], ["M9", 27.5, 175.0],
+  ["M9", 17.5, 275.0], ["M9", 27.5, 275.0], ["M9", 67.5, 25.0], ["M9", 77.5, 25.0],
+  ["M9", 67.5, 125.0], ["M9", 77.5, 125.0], ["M9", 67.5, 225.0], ["M9", 77.5, 225.0],
+  ["M9", 117.5, 75.0], ["M9", 127.5, 75.0], ["M9", 117.5, 175.0], ["M9", 127.5, 175.0],
+  ["M9", 117.5, 275.0], ["M9", 127.5, 275.0], ["M9", 167.5, 25.0], ["M9", 177.5, 25.0],
+  ["M9", 167.5, 125.0], ["M9", 177.5, 125.0], ["M9", 167.5, 225.0], ["M9", 177.5, 225.0],
+  ["M9", 217.5, 75.0], ["M9", 227.5, 75.0], ["M9", 217.5, 175.0], ["M9", 227.5, 175.0],
+  ["M9", 217.5, 275.0], ["M9", 227.5, 275.0], ["M9", 267.5, 25.0], ["M9", 277.5, 25.0],
+  ["M9", 267.5, 125.0], ["M9", 277.5, 125.0], ["M9", 267.5, 225.0], ["M9", 277.5, 225.0],
+  ["M9", 317.5, 75.0], ["M9", 327.5, 75.0], ["M9", 317.5, 175.0], ["M9", 327.5, 175.0],
+  ["M9", 317.5, 275.0], ["M9", 327.5, 275.0],
+]
+
+[files]
+synth = "build/synth/rec_top.v"
+odb = "build/rec_top/final.odb"
+gds = "build/rec_top/final.gds"
