@@ -26,6 +26,9 @@ module lane_ctrl
   output logic [10:0]           pack_bytes,
   output logic [SEQ_W-1:0]      pack_seq,
   output logic [6:0]            pack_ring,
+  output logic [10:0]           pack_next_bytes,
+  output logic [SEQ_W-1:0]      pack_next_seq,
+  output logic [6:0]            pack_next_ring,
   input  logic                  pack_done,
 
   // packets not yet in the table
@@ -135,8 +138,25 @@ module lane_ctrl
   assign table_full = (write_ptr - pack_ptr) == 4'(TABLE_DEPTH);
   assign {index_start, index_bytes} = entry[index_ptr[2:0]][ENTRY_W-1 -: ABS_ROW_W + 11];
   assign {verify_start, verify_ring} = {entry[verify_ptr[2:0]][ENTRY_W-1 -: ABS_ROW_W], entry[verify_ptr[2:0]][6:0]};
-  assign {pack_bytes, pack_seq, pack_ring} = entry[pack_ptr[2:0]][ENTRY_W-ABS_ROW_W-1:0];
   assign pack_valid = pack_ptr != write_ptr;
+
+  // offer the pack unit its current and next entries, with a bypass for an entry
+  // written now, so that it can register its packet by its own late packet_done
+  logic [2:0] pack_slot_next;
+
+  assign pack_slot_next = pack_ptr[2:0] + 1'b1;
+
+  always_comb begin
+    {pack_bytes, pack_seq, pack_ring} = entry[pack_ptr[2:0]][ENTRY_W-ABS_ROW_W-1:0];
+    if (table_push && write_ptr[2:0] == pack_ptr[2:0]) begin
+      {pack_bytes, pack_seq, pack_ring} = {table_bytes, table_seq, table_ring};
+    end
+    {pack_next_bytes, pack_next_seq, pack_next_ring} = entry[pack_slot_next][ENTRY_W-ABS_ROW_W-1:0];
+    if (table_push && write_ptr[2:0] == pack_slot_next) begin
+      {pack_next_bytes, pack_next_seq, pack_next_ring} = {table_bytes, table_seq, table_ring};
+    end
+  end
+
   assign verify_pending = verify_ptr != write_ptr;
 
   // oldest packet whose verification has not finished

@@ -11,6 +11,9 @@ module lane_pack
   input  logic [10:0]            packet_bytes,
   input  logic [SEQ_W-1:0]       packet_seq,
   input  logic [6:0]             packet_ring,
+  input  logic [10:0]            packet_next_bytes,
+  input  logic [SEQ_W-1:0]       packet_next_seq,
+  input  logic [6:0]             packet_next_ring,
   output logic                   packet_done,
 
   // references and end markers from verification
@@ -55,10 +58,11 @@ module lane_pack
   localparam int DESC_DEPTH = 8;
   localparam int REF_W      = 1 + 11 + 11 + 16;
 
-  // reference queue
+  // reference queue, shifted so that its head is a register
+  logic [REF_W-1:0] ref_entry [4];
+  logic [REF_W-1:0] ref_data;
   logic [REF_W-1:0] head;
   logic             head_valid;
-  logic             head_empty;
   logic [2:0]       ref_count;
   logic             ref_pop;
   logic             head_end;
@@ -66,23 +70,39 @@ module lane_pack
   logic [10:0]      head_length;
   logic [15:0]      head_distance;
 
-  lane_fifo #(
-    .WIDTH (REF_W),
-    .DEPTH (4)
-  ) u_refs (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (1'b0),
-    .push      (ref_push),
-    .push_data ({ref_end, ref_offset, ref_length, ref_distance}),
-    .pop       (ref_pop),
-    .head      (head),
-    .empty     (head_empty),
-    .count     (ref_count)
-  );
+  assign ref_data = {ref_end, ref_offset, ref_length, ref_distance};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_count <= '0;
+    end else begin
+      ref_count <= ref_count + 3'(ref_push) - 3'(ref_pop);
+    end
+  end
+
+  // pick each entry's input with and without a pop, then let the late pop choose
+  for (genvar i = 0; i < 4; i++) begin : g_ref
+    logic [REF_W-1:0] stay;
+    logic [REF_W-1:0] shift;
+
+    assign stay = (ref_push && ref_count == 3'(i)) ? ref_data : ref_entry[i];
+
+    if (i < 3) begin : g_shift
+      assign shift = (ref_push && ref_count == 3'(i + 1)) ? ref_data : ref_entry[i + 1];
+    end else begin : g_last
+      assign shift = ref_entry[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (ref_pop || ref_push) begin
+        ref_entry[i] <= ref_pop ? shift : stay;
+      end
+    end
+  end
 
   assign ref_space  = 4'd4 - 4'(ref_count);
-  assign head_valid = !head_empty;
+  assign head       = ref_entry[0];
+  assign head_valid = ref_count != '0;
   assign {head_end, head_offset, head_length, head_distance} = head;
 
   // packet state
@@ -101,6 +121,20 @@ module lane_pack
   logic [10:0]            placed;
   logic                   cache_epoch;
 
+  // register the table entry that the pack unit takes next, choosing the following
+  // entry in the cycle of packet_done
+  logic [10:0]      held_bytes;
+  logic [SEQ_W-1:0] held_seq;
+  logic [6:0]       held_ring;
+
+  always_ff @(posedge clk) begin
+    if (packet_done) begin
+      {held_bytes, held_seq, held_ring} <= {packet_next_bytes, packet_next_seq, packet_next_ring};
+    end else begin
+      {held_bytes, held_seq, held_ring} <= {packet_bytes, packet_seq, packet_ring};
+    end
+  end
+
   // output ring and descriptor space
   logic [7:0] out_held;
   logic [3:0] desc_pending;
@@ -108,7 +142,7 @@ module lane_pack
   logic       start;
   logic [6:0] rows_new;
 
-  assign rows_new = 7'((12'(packet_bytes) + 12'd31) >> 5);
+  assign rows_new = 7'((12'(held_bytes) + 12'd31) >> 5);
   assign start    = !active && packet_valid && 8'd128 - out_held >= {1'b0, rows_new}
                     && desc_count + desc_pending < 4'(DESC_DEPTH);
 
@@ -124,8 +158,13 @@ module lane_pack
   logic             stash_wait;
 
   // segment choice
-  logic [11:0] chunk_end;
+  logic [10:0] chunk_end;
   logic [10:0] lit_limit;
+  logic        same_chunk;
+  logic        limit_at_end;
+  logic        chunk_at_end;
+  logic        lit_at_end;
+  logic        lit_open;
   logic [10:0] lit_end;
   logic        lit_known;
   logic        skip;
@@ -138,6 +177,7 @@ module lane_pack
   logic        need_valid;
   logic [1:0]  hit;
   logic        select;
+  logic [3:0]  lit_count;
   logic [3:0]  seg_count;
   logic [2:0]  seg_start;
   logic [1:0]  seg_word;
@@ -152,11 +192,20 @@ module lane_pack
   assign port_busy  = stage_req || fill_inflight;
   assign stash_wait = stage_req && stage_we;
 
-  assign chunk_end = {1'b0, pos[10:3], 3'b000} + 12'd8;
-  assign lit_limit = (head_valid && !head_end) ? head_offset : bytes;
-  assign lit_end   = (12'(lit_limit) < chunk_end) ? lit_limit : chunk_end[10:0];
-  assign lit_known = head_valid ? (head_end || lit_end != bytes)
-                                : (lit_end != bytes && decided >= lit_end);
+  // The literal run ends at the next reference, the packet end or the next 8-byte
+  // chunk. The position never passes the limit, so an equal chunk index replaces the
+  // magnitude compare, and the head offset meets only short compares.
+  assign chunk_end    = {pos[10:3], 3'b000} + 11'd8;
+  assign lit_limit    = (head_valid && !head_end) ? head_offset : bytes;
+  assign same_chunk   = lit_limit[10:3] == pos[10:3];
+  assign limit_at_end = !(head_valid && !head_end) || head_offset == bytes;
+  assign chunk_at_end = chunk_end == bytes;
+  assign lit_at_end   = same_chunk ? limit_at_end : chunk_at_end;
+  assign lit_open     = !same_chunk || lit_limit[2:0] != pos[2:0];
+  assign lit_end      = same_chunk ? lit_limit : chunk_end;
+  assign lit_count    = same_chunk ? {1'b0, lit_limit[2:0] - pos[2:0]} : 4'd8 - 4'(pos[2:0]);
+  assign lit_known    = head_valid ? (head_end || !lit_at_end)
+                                   : (!same_chunk && !chunk_at_end && decided >= chunk_end);
 
   assign need_row   = trailer ? trailer_index[7:2] : pos[10:5];
   assign need_valid = active && (trailer || pos != bytes);
@@ -166,17 +215,17 @@ module lane_pack
 
   assign skip        = active && !trailer && head_valid && !head_end && pos == head_offset
                        && !stash_wait && !(stash_fill == 2'd3 && port_busy);
-  assign literal     = active && !trailer && !skip && pos < lit_end && lit_known && (|hit);
+  assign literal     = active && !trailer && !skip && lit_open && lit_known && (|hit);
   assign to_trailer  = active && !trailer && head_valid && head_end && refs != '0 && !port_busy
-                       && (pos == bytes || (issue && lit_end == bytes));
+                       && (pos == bytes || (issue && lit_at_end));
   assign trailer_seg = active && trailer && (|hit) && !stash_wait;
 
   // segment bytes and the output rows that it completes
-  assign seg_count  = trailer ? 4'd8 : 4'(lit_end - pos);
+  assign seg_count  = trailer ? 4'd8 : lit_count;
   assign seg_start  = trailer ? 3'd0 : pos[2:0];
   assign seg_word   = trailer ? trailer_index[1:0] : pos[4:3];
   assign final_seg  = trailer ? (trailer_index == refs - 1'b1)
-                              : (lit_end == bytes && head_valid && head_end && refs == '0);
+                              : (lit_at_end && head_valid && head_end && refs == '0);
   assign fill_sum   = {1'b0, fill} + 7'(seg_count);
   assign seg_cross  = fill_sum[6:5] != {1'b0, fill[5]};
   assign seg_partial = final_seg && fill_sum[4:0] != '0;
@@ -187,12 +236,13 @@ module lane_pack
   assign ref_pop     = (skip) || (to_trailer) || (issue && final_seg && !trailer);
   assign packet_done = issue && final_seg;
 
-  // packet control
-  logic [11:0] out_total;
-  logic [6:0]  out_rows;
+  // a literal never starts past the reference that ends it, nor past the packet end
+  assert property (@(posedge clk) disable iff (!rst_n) active && !trailer |-> pos <= lit_limit);
 
-  assign out_total = {1'b0, placed} + 12'(seg_count);
-  assign out_rows  = 7'((out_total + 12'd31) >> 5);
+  // packet control
+  logic [10:0] out_total;
+
+  assign out_total = placed + 11'(seg_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,9 +275,9 @@ module lane_pack
   always_ff @(posedge clk) begin
     if (start) begin
       pos    <= '0;
-      bytes  <= packet_bytes;
-      seq    <= packet_seq;
-      ring   <= packet_ring;
+      bytes  <= held_bytes;
+      seq    <= held_seq;
+      ring   <= held_ring;
       rows   <= rows_new;
       fill   <= '0;
       placed <= '0;
@@ -245,19 +295,28 @@ module lane_pack
       end
       if (issue) begin
         fill   <= fill_sum[5:0];
-        placed <= out_total[10:0];
+        placed <= out_total;
       end
     end
   end
 
   // output ring rows held, and descriptors not yet pushed
+  logic       release_valid;
+  logic [6:0] out_rows;
+
+  // Return the unused rows one cycle after the packet's last segment, from the final
+  // byte count, so that the long segment choice does not reach the row count.
+  assign out_rows = 7'((12'(placed) + 12'd31) >> 5);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_held     <= '0;
-      desc_pending <= '0;
+      release_valid <= 1'b0;
+      out_held      <= '0;
+      desc_pending  <= '0;
     end else begin
+      release_valid <= packet_done;
       out_held <= out_held + (start ? {1'b0, rows_new} : 8'd0)
-                  - ((issue && final_seg) ? {1'b0, rows - out_rows} : 8'd0)
+                  - (release_valid ? {1'b0, rows - out_rows} : 8'd0)
                   - 8'(row_freed);
       desc_pending <= desc_pending + 4'(start) - 4'(desc_push);
     end
@@ -297,10 +356,24 @@ module lane_pack
     end
   end
 
+  // keep the stash row (ring + refs / 4) as a register, so that the late write choice
+  // selects between two finished sums instead of feeding one shared adder
+  logic [6:0] stash_base;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      stash_base <= held_ring;
+    end else if (skip && stash_fill == 2'd3) begin
+      stash_base <= stash_base + 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) active |-> stash_base == ring + 7'(refs[7:2]));
+
   always_ff @(posedge clk) begin
     if (!(stage_req && stage_grant)) begin
       if (stash_full_write || stash_flush_write) begin
-        stage_row <= ring + 7'(refs[7:2]);
+        stage_row <= stash_base;
         stage_we  <= 1'b1;
       end else if (!port_busy && !start && !to_trailer && (miss || prefetch)) begin
         stage_row  <= ring + 7'(fetch_tag);
@@ -408,7 +481,7 @@ module lane_pack
       s1_count  <= seg_count;
       s1_fill   <= fill;
       s1_final  <= final_seg;
-      s1_total  <= out_total[10:0];
+      s1_total  <= out_total;
       s1_refs   <= refs;
       s1_seq    <= seq;
     end

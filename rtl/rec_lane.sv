@@ -211,6 +211,9 @@ module rec_lane
   logic [10:0]           pack_bytes;
   logic [SEQ_W-1:0]      pack_seq;
   logic [6:0]            pack_ring;
+  logic [10:0]           pack_next_bytes;
+  logic [SEQ_W-1:0]      pack_next_seq;
+  logic [6:0]            pack_next_ring;
   logic                  pack_done;
   logic                  floor_valid;
   logic [ABS_ROW_W-1:0]  floor_row;
@@ -252,6 +255,9 @@ module rec_lane
     .pack_bytes          (pack_bytes),
     .pack_seq            (pack_seq),
     .pack_ring           (pack_ring),
+    .pack_next_bytes     (pack_next_bytes),
+    .pack_next_seq       (pack_next_seq),
+    .pack_next_ring      (pack_next_ring),
     .pack_done           (pack_done),
     .stage_queued        (stage_queued),
     .stage_head_start    (stage_head_start),
@@ -429,40 +435,43 @@ module rec_lane
   logic                   pack_busy;
 
   lane_pack u_pack (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .packet_valid (pack_valid),
-    .packet_bytes (pack_bytes),
-    .packet_seq   (pack_seq),
-    .packet_ring  (pack_ring),
-    .packet_done  (pack_done),
-    .ref_push     (ref_push),
-    .ref_end      (ref_end),
-    .ref_offset   (ref_offset),
-    .ref_length   (ref_length),
-    .ref_distance (ref_distance),
-    .ref_space    (ref_space),
-    .decided      (decided),
-    .stage_req    (client_req[2]),
-    .stage_row    (client_row[2]),
-    .stage_we     (pack_we),
-    .stage_wdata  (pack_wdata),
-    .stage_grant  (client_grant[2]),
-    .stage_rdata  (stage_data),
-    .write_req    (pack_write),
-    .write_row    (pack_write_row),
-    .write_data   (pack_write_data),
-    .write_grant  (pack_write_grant),
-    .desc_count   (desc_count),
-    .row_freed    (row_freed),
-    .desc_push    (desc_push),
-    .desc_seq     (desc_seq),
-    .desc_bytes   (desc_bytes),
-    .desc_raw     (desc_raw),
-    .desc_refs    (desc_refs),
-    .free_valid   (free_valid),
-    .free_rows    (free_rows),
-    .busy         (pack_busy)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .packet_valid      (pack_valid),
+    .packet_bytes      (pack_bytes),
+    .packet_seq        (pack_seq),
+    .packet_ring       (pack_ring),
+    .packet_next_bytes (pack_next_bytes),
+    .packet_next_seq   (pack_next_seq),
+    .packet_next_ring  (pack_next_ring),
+    .packet_done       (pack_done),
+    .ref_push          (ref_push),
+    .ref_end           (ref_end),
+    .ref_offset        (ref_offset),
+    .ref_length        (ref_length),
+    .ref_distance      (ref_distance),
+    .ref_space         (ref_space),
+    .decided           (decided),
+    .stage_req         (client_req[2]),
+    .stage_row         (client_row[2]),
+    .stage_we          (pack_we),
+    .stage_wdata       (pack_wdata),
+    .stage_grant       (client_grant[2]),
+    .stage_rdata       (stage_data),
+    .write_req         (pack_write),
+    .write_row         (pack_write_row),
+    .write_data        (pack_write_data),
+    .write_grant       (pack_write_grant),
+    .desc_count        (desc_count),
+    .row_freed         (row_freed),
+    .desc_push         (desc_push),
+    .desc_seq          (desc_seq),
+    .desc_bytes        (desc_bytes),
+    .desc_raw          (desc_raw),
+    .desc_refs         (desc_refs),
+    .free_valid        (free_valid),
+    .free_rows         (free_rows),
+    .busy              (pack_busy)
   );
 
   // drain
@@ -508,7 +517,8 @@ module rec_lane
   // output registers
   assign units_busy  = stage_queued || stage_receiving || in_valid_q || fingerprint_busy || index_busy
                        || verify_busy || pack_busy || drain_busy;
-  assign pulses_next = free_valid || hist_req || beat_valid || desc_push;
+  // The pack unit is busy in the cycle of its free pulse, so the pulse needs no term of its own.
+  assign pulses_next = hist_req || beat_valid || desc_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

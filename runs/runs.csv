@@ -2,3 +2,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 lane_01,2026-12-25,rec_lane,place,-176.0,-4333.7,12.3,0,n/a,6778.5,41518
 lane_02,2026-12-25,rec_lane,global placement (stopped by hand),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 lane_03,2026-12-25,rec_lane,place,-111.8,-694.6,12.3,0,n/a,6782.7,41552
+lane_04,2026-12-25,rec_lane,place,19.9,0.0,12.3,0,n/a,6827.2,41387
+lane_05,2026-12-25,rec_lane,place,53.2,0.0,12.3,0,n/a,6782.4,41135
