@@ -72,8 +72,12 @@ above are the plan's estimates.
 Throughput. A lane examines ``LANE_BYTES`` bytes a cycle, so four lanes
 examine 32 bytes a cycle at ``LANE_BYTES`` = 8, which is one ingress beat.
 At 1.06 GHz that is 32 x 8 x 1.06 = 271 Gb/s on incompressible traffic that
-is spread evenly over the lanes. The sign-off goal is 258 Gb/s measured by the
-testbench. ``LANE_BYTES`` of 7 or 6 would give 237 or 203 Gb/s, below that
+is spread evenly over the lanes. The sign-off goal is 258 Gb/s, measured by the
+testbench's ``literal`` run as 8 times the bytes accepted on ``s_axis`` per
+nanosecond over its steady part, with incompressible packets of random
+lengths from 64 to 1,518 bytes sent in groups of four equal lengths, one to
+each lane. The padding of last beats alone limits that traffic to about
+266 Gb/s. ``LANE_BYTES`` of 7 or 6 would give 237 or 203 Gb/s, below that
 goal.
 
 Streams
@@ -95,7 +99,7 @@ Egress (``m_axis``)
   bits       name        meaning
   =========  ==========  ======================================================
   0          raw         packet leaves unchanged
-  1          clear       first packet after a core reset; the far end clears
+  1          clear       first committed packet after a core reset; the far end clears
                          its mirror before it decodes this packet
   2          stamp       a segment stamp is in bits 47:11 (last beat only)
   10:3       refs        number of references in the trailer
@@ -295,6 +299,14 @@ its output ring is empty apart from that packet, which always fits.
 Lane interface
 --------------
 
+The staging and output rings are single-port SRAMs. An ingress write takes
+its staging bank in its cycle, and a scan or verify read of that bank waits
+one cycle. A drain read takes its output bank in its cycle, and a pack write
+waits one cycle. An index bank sees at most one access a cycle: an anchor's
+lookup, its insert in the next cycle, and the next anchor's lookup after
+that, so the scan holds for one cycle where two anchors would otherwise
+meet.
+
 Every lane input and output is a register at the lane edge. The lane clock
 is gated at the top root. A lane output that is a pulse (``in_free_valid``,
 ``hist_req_valid``, ``out_valid``, ``evt_packet``) is never high in a cycle
@@ -322,14 +334,18 @@ History reads
   request gets exactly one ``hist_rsp_valid`` with the row's 32 bytes, in
   request order, at least 4 cycles after it, and the lane accepts every
   response. Grants are in request order for each lane; the append write has
-  priority at a bank.
+  priority at a bank. Because credits return at the grant, they do not bound
+  the responses in flight: the lane keeps its issued and unused requests at
+  or below the depth of its own response buffer.
 
 Window floor
   ``hist_floor_valid`` is high while the lane holds a packet whose
   verification has not finished, and ``hist_floor_row`` is the start row of
   the oldest such packet. It is high at the latest two cycles after the
   packet's first beat is registered at the lane input. The ingress counts a
-  packet as pending from its first beat until the lane's floor shows it.
+  packet as pending for 12 cycles after it sends the packet's first beat,
+  longer than the lane's report takes, and takes the oldest of its pending
+  rows and the lanes' floors.
 
 Drain
   ``out_desc_valid``, ``out_desc_seq`` and ``out_desc_beats`` describe the
@@ -345,7 +361,11 @@ Drain
 
 Configuration and status
   ``cfg_compress_en`` and ``cfg_anchor_mask`` come from core-domain shadow
-  registers; a lane reads them when it starts a packet. ``lane_busy`` is high
+  registers; a lane reads them when its scan takes a packet. The outcome of
+  a CTRL change is therefore defined only for packets sent after
+  ``STATUS.lane_busy`` has read zero; for packets in flight, which of them
+  use the new value is free. With ``compress_en`` at 0 the lane neither looks
+  up nor inserts anchors, and the index keeps its contents. ``lane_busy`` is high
   while the lane holds any packet, has a history request or credit in flight,
   or clears its index. ``evt_packet`` pulses once for each packet whose
   encoding is complete, with ``evt_raw`` and ``evt_refs``.
