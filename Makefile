@@ -53,10 +53,23 @@ synth-top: build/synth/rec_top.v
 
 include flow/lane/lane.mk
 
-# continuous integration: the lane through placement, its floorplan check and its early sign-off;
-# other parts add their own prerequisites to ci
+# sign-off's function checks of each level, each in its own output folder
+.PHONY: function-top function-lane
+function-top:
+	signoff run signoff/rec_top.toml --only lock,design,bench,mutants --out build/signoff/function_rec_top -j 3
+
+function-lane:
+	signoff run signoff/rec_lane.toml --only lock,design,bench,mutants --out build/signoff/function_rec_lane -j 3
+
+# the top's constraints on its synthesized netlist
+.PHONY: top-early-synth
+top-early-synth: build/synth/rec_top.v
+	signoff run signoff/rec_top.toml --early $<
+
+# continuous integration: function checks of both levels, the lane through placement with its
+# gate, floorplan check and early sign-off, and the top's early sign-off; run with make -j4 ci
 .PHONY: ci
-ci: lane-place lane-check lane-early
+ci: function-top function-lane lane-place lane-gate lane-check lane-early top-early-synth
 -include flow/top/top.mk
 -include model/model.mk
 -include tb/bench.mk

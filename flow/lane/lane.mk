@@ -88,7 +88,7 @@ $(LANE)/rec_lane_%.lib: $(LANE)/5_place.odb flow/lane/abstract.tcl $(LANE_SDC_AL
 	IN_ODB=$< OUT=$@ VIEW=lib CORNER=$* CORNER_LIBS="$($*_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SDC_FUNC=$(LANE_SDC_FUNC) \
 	  $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_$*.log
 
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract lane-check lane-early clean-lane
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract lane-check lane-gate lane-early clean-lane
 lane: lane-place lane-abstract
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -101,6 +101,11 @@ lane-abstract: $(LANE)/rec_lane.lef $(LANE)/rec_lane_SS.lib $(LANE)/rec_lane_FF.
 lane-check: $(LANE)/5_place.odb
 	IN_ODB=$< FLOORPLAN_ODB=$(LANE)/2_floorplan.odb FLOORPLAN_LOG=$(LANE)/2_floorplan.log \
 	  $(ORPYTHON) scripts/check_floorplan.py
+
+# fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin
+lane-gate: $(LANE)/5_place.odb | libs
+	IN_ODB=$< SDC=$(LANE_SDC_FUNC) LIBS="$(SS_LIBS) $(SRAM_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(LANE)/check_placed.log
 
 # constraints and taps before routing
 lane-early: $(LANE)/5_place.odb

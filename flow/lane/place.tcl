@@ -42,10 +42,11 @@ if {$::env(REPAIR_TIMING)} {
   repair_timing -setup -skip_pin_swap -setup_margin 0
 }
 
-# legalize
+# legalize, and connect the supplies of the cells that repair added
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # report timing at SS in func, ideal clocks
