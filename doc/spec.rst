@@ -326,6 +326,8 @@ Staging credits
   only with at least 64 credits. After a drop the ingress restores the
   dropped beats' credits itself. The lane returns credits for rows that it
   has finished with through ``in_free_valid`` and ``in_free_rows`` (1 to 64).
+  Because the ingress counts credits and writes rows in order, a lane returns
+  rows in ring order, oldest first, as its scan and packer pass them.
 
 History reads
   A lane holds 4 request credits (``HIST_REQ_DEPTH``) after a core reset.

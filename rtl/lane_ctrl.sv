@@ -29,6 +29,7 @@ module lane_ctrl
   output logic [10:0]           pack_next_bytes,
   output logic [SEQ_W-1:0]      pack_next_seq,
   output logic [6:0]            pack_next_ring,
+  output logic                  pack_next_valid,
   input  logic                  pack_done,
 
   // packets not yet in the table
@@ -139,6 +140,9 @@ module lane_ctrl
   assign {index_start, index_bytes} = entry[index_ptr[2:0]][ENTRY_W-1 -: ABS_ROW_W + 11];
   assign {verify_start, verify_ring} = {entry[verify_ptr[2:0]][ENTRY_W-1 -: ABS_ROW_W], entry[verify_ptr[2:0]][6:0]};
   assign pack_valid = pack_ptr != write_ptr;
+
+  // the entry after the pack unit's own is in the table, for the row fetch ahead of it
+  assign pack_next_valid = (write_ptr - pack_ptr) > 4'd1;
 
   // offer the pack unit its current and next entries, with a bypass for an entry
   // written now, so that it can register its packet by its own late packet_done

@@ -28,6 +28,7 @@ module lane_fingerprint
   output logic [6:0]           read_row,
   input  logic                 read_grant,
   input  logic [BEAT_W-1:0]    read_data,
+  output logic [7:0]           read_frontier,
 
   // group records to the index
   input  logic [3:0]           record_space,
@@ -82,9 +83,10 @@ module lane_fingerprint
     return fp;
   endfunction
 
-  // fetch side
-  logic [6:0]   ring_ptr;
-  logic [6:0]   fetch_row;
+  // fetch side, with ring rows counted modulo 256
+  logic [7:0]   ring_ptr;
+  logic [7:0]   fetch_row;
+  logic [7:0]   read_ring_row;
   logic [6:0]   fetch_left;
   logic         inflight;
   logic         take;
@@ -110,7 +112,7 @@ module lane_fingerprint
   assign table_start = desc_start;
   assign table_bytes = desc_bytes;
   assign table_seq   = desc_seq;
-  assign table_ring  = ring_ptr;
+  assign table_ring  = ring_ptr[6:0];
   assign pend_push   = take;
 
   // walk the rows of each scanned packet, one read in flight at a time
@@ -126,21 +128,36 @@ module lane_fingerprint
         read_req <= 1'b0;
       end
       if (take) begin
-        ring_ptr <= ring_ptr + rows_new;
+        ring_ptr <= ring_ptr + 8'(rows_new);
         if (scan_new) begin
           fetch_row  <= ring_ptr;
           fetch_left <= rows_new;
         end
       end else if (!read_req && !inflight && fetch_left != '0 && rowbuf_count < 2'd2) begin
-        read_req   <= 1'b1;
-        read_row   <= fetch_row;
+        read_req      <= 1'b1;
+        read_ring_row <= fetch_row;
         fetch_row  <= fetch_row + 1'b1;
         fetch_left <= fetch_left - 1'b1;
       end
     end
   end
 
+  assign read_row    = read_ring_row[6:0];
   assign rowbuf_push = inflight;
+
+  // Report the first row that the scan may still read. Every row before it has been
+  // read, or belongs to a packet that is not scanned, so the packer may return it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_frontier <= '0;
+    end else if (read_req) begin
+      read_frontier <= read_ring_row;
+    end else if (fetch_left != '0) begin
+      read_frontier <= fetch_row;
+    end else begin
+      read_frontier <= ring_ptr;
+    end
+  end
 
   lane_fifo #(
     .WIDTH (256),

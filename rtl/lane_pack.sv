@@ -14,6 +14,7 @@ module lane_pack
   input  logic [10:0]            packet_next_bytes,
   input  logic [SEQ_W-1:0]       packet_next_seq,
   input  logic [6:0]             packet_next_ring,
+  input  logic                   packet_next_valid,
   output logic                   packet_done,
 
   // references and end markers from verification
@@ -32,6 +33,7 @@ module lane_pack
   output logic [BEAT_W-1:0]      stage_wdata,
   input  logic                   stage_grant,
   input  logic [BEAT_W-1:0]      stage_rdata,
+  input  logic [7:0]             scan_frontier,
 
   // output ring writes
   output logic                   write_req,
@@ -117,6 +119,9 @@ module lane_pack
   logic [REF_COUNT_W-1:0] trailer_index;
   logic [1:0]             stash_fill;
   logic [3:0][47:0]       stash;
+  logic [5:0]             stash_origin;
+  logic [5:0]             trailer_row;
+  logic [6:0]             trailer_end;
   logic [5:0]             fill;
   logic [10:0]            placed;
   logic                   cache_epoch;
@@ -146,13 +151,13 @@ module lane_pack
   assign start    = !active && packet_valid && 8'd128 - out_held >= {1'b0, rows_new}
                     && desc_count + desc_pending < 4'(DESC_DEPTH);
 
-  // staging row cache
+  // staging row cache, tagged by row number from the packet's ring start
   logic [1:0]       cache_valid;
-  logic [5:0]       cache_tag [2];
+  logic [6:0]       cache_tag [2];
   logic [255:0]     cache_data [2];
   logic             last_select;
   logic             fill_inflight;
-  logic [5:0]       fill_tag;
+  logic [6:0]       fill_tag;
   logic             fill_epoch;
   logic             port_busy;
   logic             stash_wait;
@@ -173,7 +178,7 @@ module lane_pack
   logic        to_trailer;
   logic        final_seg;
   logic        issue;
-  logic [5:0]  need_row;
+  logic [6:0]  need_row;
   logic        need_valid;
   logic [1:0]  hit;
   logic        select;
@@ -187,7 +192,7 @@ module lane_pack
   logic [1:0]  seg_writes;
   logic        writes_ok;
   logic [5:0]  stash_rows;
-  logic [5:0]  row_limit;
+  logic [6:0]  row_limit;
 
   assign port_busy  = stage_req || fill_inflight;
   assign stash_wait = stage_req && stage_we;
@@ -207,7 +212,7 @@ module lane_pack
   assign lit_known    = head_valid ? (head_end || !lit_at_end)
                                    : (!same_chunk && !chunk_at_end && decided >= chunk_end);
 
-  assign need_row   = trailer ? trailer_index[7:2] : pos[10:5];
+  assign need_row   = trailer ? {1'b0, trailer_row} : {1'b0, pos[10:5]};
   assign need_valid = active && (trailer || pos != bytes);
   assign hit[0]     = cache_valid[0] && cache_tag[0] == need_row;
   assign hit[1]     = cache_valid[1] && cache_tag[1] == need_row;
@@ -257,7 +262,6 @@ module lane_pack
         trailer     <= 1'b0;
         refs        <= '0;
         stash_fill  <= '0;
-        cache_epoch <= !cache_epoch;
       end else if (packet_done) begin
         active <= 1'b0;
       end
@@ -290,8 +294,13 @@ module lane_pack
       end
       if (to_trailer) begin
         trailer_index <= '0;
+        trailer_row   <= stash_origin;
+        trailer_end   <= 7'(stash_origin) + 7'(stash_rows);
       end else if (trailer_seg && writes_ok) begin
         trailer_index <= trailer_index + 1'b1;
+        if (trailer_index[1:0] == 2'd3) begin
+          trailer_row <= trailer_row + 1'b1;
+        end
       end
       if (issue) begin
         fill   <= fill_sum[5:0];
@@ -327,18 +336,30 @@ module lane_pack
   logic       stash_flush_write;
   logic       miss;
   logic       prefetch;
-  logic [5:0] fetch_tag;
+  logic [6:0] fetch_tag;
+  logic [6:0] next_row;
+  logic       next_inside;
+  logic       next_packet;
+  logic [6:0] ahead_tag;
 
   assign stash_rows = 6'((9'(refs) + 9'd3) >> 2);
-  assign row_limit  = trailer ? stash_rows : rows[5:0];
+  assign row_limit  = trailer ? trailer_end : rows;
 
   assign stash_full_write  = skip && stash_fill == 2'd3;
   assign stash_flush_write = to_trailer && stash_fill != 2'd0;
   assign miss      = need_valid && !(|hit) && !stash_wait;
-  assign prefetch  = need_valid && (|hit) && !(cache_valid[0] && cache_tag[0] == need_row + 1'b1)
-                     && !(cache_valid[1] && cache_tag[1] == need_row + 1'b1)
-                     && {1'b0, need_row + 1'b1} < {1'b0, row_limit} && need_row != 6'd63;
-  assign fetch_tag = miss ? need_row : need_row + 1'b1;
+
+  // Fetch the row after the current one. After the last row of a packet that ends
+  // without a trailer, or after the last stash row, this is the next packet's first
+  // row (row number rows), which start renumbers, so the next packet starts on a hit.
+  assign next_row    = need_row + 1'b1;
+  assign next_inside = next_row < row_limit;
+  assign next_packet = next_row == row_limit && packet_next_valid && (trailer || refs == '0);
+  assign ahead_tag   = next_inside ? next_row : rows;
+  assign prefetch    = need_valid && (|hit) && (next_inside || next_packet)
+                       && !(cache_valid[0] && cache_tag[0] == ahead_tag)
+                       && !(cache_valid[1] && cache_tag[1] == ahead_tag);
+  assign fetch_tag   = miss ? need_row : ahead_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,27 +377,40 @@ module lane_pack
     end
   end
 
-  // keep the stash row (ring + refs / 4) as a register, so that the late write choice
-  // selects between two finished sums instead of feeding one shared adder
+  // The stash starts at the row that holds the first reference's offset, because the
+  // rows before it are returned to the ingress as the literals pass them. Keep the stash
+  // row (ring + origin + refs / 4) as a register, so that the late write choice selects
+  // between finished sums instead of feeding one shared adder.
   logic [6:0] stash_base;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      stash_base <= held_ring;
+      stash_base   <= held_ring;
+      stash_origin <= '0;
+    end else if (skip && refs == '0) begin
+      stash_base   <= ring + 7'(pos[10:5]);
+      stash_origin <= pos[10:5];
     end else if (skip && stash_fill == 2'd3) begin
       stash_base <= stash_base + 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) active |-> stash_base == ring + 7'(refs[7:2]));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   active |-> stash_base == ring + 7'(stash_origin) + 7'(refs[7:2]));
 
+  // renumber a fetch in flight at start, and drop it if it was for the finished packet
   always_ff @(posedge clk) begin
-    if (!(stage_req && stage_grant)) begin
+    if (start) begin
+      fill_tag <= fill_tag - rows;
+      if (fill_tag < rows) begin
+        fill_epoch <= !cache_epoch;
+      end
+    end else if (!(stage_req && stage_grant)) begin
       if (stash_full_write || stash_flush_write) begin
         stage_row <= stash_base;
         stage_we  <= 1'b1;
-      end else if (!port_busy && !start && !to_trailer && (miss || prefetch)) begin
-        stage_row  <= ring + 7'(fetch_tag);
+      end else if (!port_busy && !to_trailer && (miss || prefetch)) begin
+        stage_row  <= ring + fetch_tag;
         stage_we   <= 1'b0;
         fill_tag   <= fetch_tag;
         fill_epoch <= cache_epoch;
@@ -413,11 +447,18 @@ module lane_pack
   assign stage_wdata = stash_data;
 
   // cache fill, never into the entry that the current segment reads
-  logic fill_target;
-  logic fill_install;
+  logic       fill_target;
+  logic       fill_install;
+  logic [6:0] install_tag;
+  logic       install_valid;
 
   assign fill_install = fill_inflight && fill_epoch == cache_epoch;
   assign fill_target  = issue ? !select : (hit[0] ? 1'b1 : (hit[1] ? 1'b0 : !last_select));
+
+  // At start the rows of the finished packet leave the cache, and a row of the new
+  // packet, fetched ahead, is renumbered from the new ring start.
+  assign install_tag   = start ? fill_tag - rows : fill_tag;
+  assign install_valid = !start || fill_tag >= rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,18 +468,28 @@ module lane_pack
       if (issue) begin
         last_select <= select;
       end
-      if (start || to_trailer) begin
+      if (to_trailer) begin
         cache_valid <= '0;
-      end else if (fill_install) begin
-        cache_valid[fill_target] <= 1'b1;
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          if (fill_install && fill_target == 1'(i)) begin
+            cache_valid[i] <= install_valid;
+          end else if (start) begin
+            cache_valid[i] <= cache_valid[i] && cache_tag[i] >= rows;
+          end
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_install) begin
-      cache_tag[fill_target]  <= fill_tag;
-      cache_data[fill_target] <= stage_rdata;
+  for (genvar i = 0; i < 2; i++) begin : g_cache
+    always_ff @(posedge clk) begin
+      if (fill_install && fill_target == 1'(i)) begin
+        cache_tag[i]  <= install_tag;
+        cache_data[i] <= stage_rdata;
+      end else if (start) begin
+        cache_tag[i] <= cache_tag[i] - rows;
+      end
     end
   end
 
@@ -627,10 +678,61 @@ module lane_pack
   assign desc_seq   = wq_out[SEQ_W-1:0];
   assign desc_raw   = desc_refs == '0;
 
-  // staging rows are free once the last segment has its data
-  assign free_valid = packet_done;
-  assign free_rows  = rows;
+  // Rows finished by the packer, counted modulo 256 from reset. Literal rows are
+  // finished as the position passes them. The stash rows, and every row after the
+  // first stash row, are kept until the trailer has read them back, because rows must
+  // return to the ingress in ring order.
+  logic [7:0] pack_base;
+  logic [6:0] done_rows;
+  logic [7:0] pack_frontier;
 
-  assign busy = active || s1_valid || s2_valid || wq_count != '0 || port_busy || head_valid;
+  always_comb begin
+    if (!active) begin
+      done_rows = '0;
+    end else if (trailer) begin
+      done_rows = 7'(trailer_row);
+    end else if (refs != '0) begin
+      done_rows = 7'(stash_origin);
+    end else begin
+      done_rows = 7'(pos[10:5]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_base     <= '0;
+      pack_frontier <= '0;
+    end else begin
+      if (packet_done) begin
+        pack_base <= pack_base + 8'(rows);
+      end
+      pack_frontier <= pack_base + 8'(done_rows);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) active |-> pack_base[6:0] == ring);
+
+  // return rows that both the packer and the scan have finished, at most 64 a cycle
+  logic [7:0] free_ptr;
+  logic [7:0] pack_ahead;
+  logic [7:0] scan_ahead;
+  logic [7:0] ahead;
+
+  assign pack_ahead = pack_frontier - free_ptr;
+  assign scan_ahead = scan_frontier - free_ptr;
+  assign ahead      = (scan_ahead < pack_ahead) ? scan_ahead : pack_ahead;
+  assign free_valid = ahead != '0;
+  assign free_rows  = (ahead > 8'd64) ? 7'd64 : ahead[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_ptr <= '0;
+    end else if (free_valid) begin
+      free_ptr <= free_ptr + 8'(free_rows);
+    end
+  end
+
+  assign busy = active || s1_valid || s2_valid || wq_count != '0 || port_busy || head_valid || release_valid
+                || free_ptr != pack_frontier;
 
 endmodule

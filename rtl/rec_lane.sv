@@ -214,6 +214,7 @@ module rec_lane
   logic [10:0]           pack_next_bytes;
   logic [SEQ_W-1:0]      pack_next_seq;
   logic [6:0]            pack_next_ring;
+  logic                  pack_next_valid;
   logic                  pack_done;
   logic                  floor_valid;
   logic [ABS_ROW_W-1:0]  floor_row;
@@ -258,6 +259,7 @@ module rec_lane
     .pack_next_bytes     (pack_next_bytes),
     .pack_next_seq       (pack_next_seq),
     .pack_next_ring      (pack_next_ring),
+    .pack_next_valid     (pack_next_valid),
     .pack_done           (pack_done),
     .stage_queued        (stage_queued),
     .stage_head_start    (stage_head_start),
@@ -306,6 +308,7 @@ module rec_lane
   logic        record_last;
   logic [10:0] record_scanned;
   logic [3:0]  record_space;
+  logic [7:0]  scan_frontier;
   logic        fingerprint_busy;
 
   lane_fingerprint u_fingerprint (
@@ -328,6 +331,7 @@ module rec_lane
     .read_row        (client_row[0]),
     .read_grant      (client_grant[0]),
     .read_data       (stage_data),
+    .read_frontier   (scan_frontier),
     .record_space    (record_space),
     .record_push     (record_push),
     .record_fp       (record_fp),
@@ -444,6 +448,7 @@ module rec_lane
     .packet_next_bytes (pack_next_bytes),
     .packet_next_seq   (pack_next_seq),
     .packet_next_ring  (pack_next_ring),
+    .packet_next_valid (pack_next_valid),
     .packet_done       (pack_done),
     .ref_push          (ref_push),
     .ref_end           (ref_end),
@@ -458,6 +463,7 @@ module rec_lane
     .stage_wdata       (pack_wdata),
     .stage_grant       (client_grant[2]),
     .stage_rdata       (stage_data),
+    .scan_frontier     (scan_frontier),
     .write_req         (pack_write),
     .write_row         (pack_write_row),
     .write_data        (pack_write_data),

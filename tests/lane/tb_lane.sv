@@ -107,6 +107,17 @@ module tb_lane;
 
   packet_t expected [$];
 
+  // Draw traffic from a generator of its own, seeded once, so that the packets do not
+  // depend on how the bus models draw their delays.
+  logic [31:0] traffic_state;
+
+  function automatic int unsigned traffic_random();
+    traffic_state = traffic_state ^ (traffic_state << 13);
+    traffic_state = traffic_state ^ (traffic_state >> 17);
+    traffic_state = traffic_state ^ (traffic_state << 5);
+    return traffic_state;
+  endfunction
+
   function automatic logic [31:0] fingerprint(byte unsigned window [8]);
     logic [31:0] crc;
     crc = '0;
@@ -221,6 +232,48 @@ module tb_lane;
     cycle <= cycle + 1;
     if (rst_n && in_free_valid) begin
       stage_credits = stage_credits + int'(in_free_rows);
+      if (in_free_rows == 7'd0 || in_free_rows > 7'd64 || stage_credits > 128) begin
+        $display("ERROR %0d rows returned, %0d credits after it", in_free_rows, stage_credits);
+        errors++;
+      end
+    end
+  end
+
+  // staging row ownership: a row is held from its ingress write until the lane returns
+  // it in ring order, and no staging access may reach it in between
+  bit row_held [128];
+  int return_row;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 128; r++) begin
+        row_held[r] = 1'b0;
+      end
+      return_row = 0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (u_dut.stage_ce[b]) begin
+          int row;
+          row = 2 * int'(u_dut.stage_addr[b]) + b;
+          if (u_dut.ingress_write && int'(u_dut.ingress_row[0]) == b) begin
+            row_held[row] = 1'b1;
+          end else if (!row_held[row]) begin
+            $display("ERROR staging row %0d %s at cycle %0d after it was returned", row,
+                     u_dut.stage_we[b] ? "written" : "read", cycle);
+            errors++;
+          end
+        end
+      end
+      if (in_free_valid) begin
+        for (int k = 0; k < int'(in_free_rows); k++) begin
+          if (!row_held[(return_row + k) % 128]) begin
+            $display("ERROR staging row %0d returned at cycle %0d but not held", (return_row + k) % 128, cycle);
+            errors++;
+          end
+          row_held[(return_row + k) % 128] = 1'b0;
+        end
+        return_row = (return_row + int'(in_free_rows)) % 128;
+      end
     end
   end
 
@@ -247,7 +300,7 @@ module tb_lane;
     end
     for (int r = 0; r < rows; r++) begin
       for (int k = 0; k < 32; k++) begin
-        history[((head + r) % 2048) * 32 + k] = byte'($urandom);
+        history[((head + r) % 2048) * 32 + k] = byte'(traffic_random());
       end
     end
     head = head + rows;
@@ -458,12 +511,25 @@ module tb_lane;
   end
 
   // random data
-  function automatic void random_packet(ref byte unsigned data [$], input int length);
-    data.delete();
+  typedef byte unsigned bytes_t [$];
+
+  function automatic bytes_t random_packet(int length);
+    bytes_t data;
     for (int k = 0; k < length; k++) begin
-      data.push_back(byte'($urandom));
+      data.push_back(byte'(traffic_random()));
     end
+    return data;
   endfunction
+
+  // wait for the last egress beat of the packets sent so far
+  task automatic wait_out();
+    int waited;
+    waited = 0;
+    while (expected.size() != 0 && waited < 200000) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
 
   task automatic drain_all();
     int waited;
@@ -474,6 +540,10 @@ module tb_lane;
     end
     if (expected.size() != 0) begin
       $display("ERROR %0d packets never left the lane", expected.size());
+      errors++;
+    end
+    if (stage_credits != 128) begin
+      $display("ERROR %0d staging credits with the lane idle", stage_credits);
       errors++;
     end
   endtask
@@ -525,6 +595,7 @@ module tb_lane;
     egress_stall  = 1'b0;
     credit_gap    = 0;
     first_beat_cycle = -100;
+    traffic_state    = $urandom | 32'd1;
     for (int k = 0; k < 65536; k++) begin
       history[k] = 8'd0;
     end
@@ -535,14 +606,15 @@ module tb_lane;
     bytes_sent = 0;
     t0 = cycle;
     for (int n = 0; n < 60; n++) begin
-      random_packet(data, 64 + $urandom % 1455);
+      data = random_packet(64 + traffic_random() % 1455);
       bytes_sent += data.size();
       send(data, 1'b0, 0);
-      phantom(1 + $urandom % 40);
+      phantom(1 + traffic_random() % 40);
     end
+    wait_out();
     t1 = cycle;
     drain_all();
-    $display("FIGURE lane_literal_bytes_per_cycle %0.2f (%0d bytes in %0d cycles of ingress)",
+    $display("FIGURE lane_literal_bytes_per_cycle %0.2f (%0d bytes in %0d cycles to the last egress beat)",
              real'(bytes_sent) / real'(t1 - t0), bytes_sent, t1 - t0);
 
     // small packets, for the per-packet overhead
@@ -550,10 +622,11 @@ module tb_lane;
     bytes_sent = 0;
     t0 = cycle;
     for (int n = 0; n < 100; n++) begin
-      random_packet(data, 64);
+      data = random_packet(64);
       bytes_sent += data.size();
       send(data, 1'b0, 0);
     end
+    wait_out();
     t1 = cycle;
     drain_all();
     $display("FIGURE lane_small_bytes_per_cycle %0.2f", real'(bytes_sent) / real'(t1 - t0));
@@ -561,7 +634,7 @@ module tb_lane;
     // fully redundant: eight packets, then repeated
     $display("cycle %0d test redundant: repeated packets", cycle);
     for (int s = 0; s < 8; s++) begin
-      random_packet(saved[s], 200 + $urandom % 1300);
+      saved[s] = random_packet(200 + traffic_random() % 1300);
       send(saved[s], 1'b0, 0);
     end
     drain_all();
@@ -574,6 +647,7 @@ module tb_lane;
         send(saved[s], 1'b0, 0);
       end
     end
+    wait_out();
     t1 = cycle;
     drain_all();
     $display("FIGURE lane_redundant_bytes_per_cycle %0.2f (%0d history reads)", real'(bytes_sent) / real'(t1 - t0),
@@ -583,29 +657,29 @@ module tb_lane;
     $display("cycle %0d test partial: pieces of earlier packets", cycle);
     for (int n = 0; n < 60; n++) begin
       data.delete();
-      while (data.size() < 64 + $urandom % 1400) begin
+      while (data.size() < 64 + traffic_random() % 1400) begin
         int src;
         int off;
         int len;
-        src = $urandom % 8;
-        len = 4 + $urandom % 60;
-        off = $urandom % saved[src].size();
+        src = traffic_random() % 8;
+        len = 4 + traffic_random() % 60;
+        off = traffic_random() % saved[src].size();
         for (int k = 0; k < len && off + k < saved[src].size(); k++) begin
           data.push_back(saved[src][off + k]);
         end
-        for (int k = 0; k < $urandom % 6; k++) begin
-          data.push_back(byte'($urandom));
+        for (int k = 0; k < traffic_random() % 6; k++) begin
+          data.push_back(byte'(traffic_random()));
         end
       end
       if (data.size() > 2040) begin
         data = data[0:2039];
       end
-      send(data, 1'b0, $urandom % 2);
-      if ($urandom % 4 == 0) begin
-        phantom(1 + $urandom % 20);
+      send(data, 1'b0, traffic_random() % 2);
+      if (traffic_random() % 4 == 0) begin
+        phantom(1 + traffic_random() % 20);
       end
-      if ($urandom % 3 == 0) begin
-        send(saved[$urandom % 8], 1'b0, 0);
+      if (traffic_random() % 3 == 0) begin
+        send(saved[traffic_random() % 8], 1'b0, 0);
       end
     end
     drain_all();
@@ -613,10 +687,10 @@ module tb_lane;
     // drops between packets, and egress gaps
     $display("cycle %0d test drop: oversize packets dropped at beat 64", cycle);
     for (int n = 0; n < 12; n++) begin
-      random_packet(data, 2100);
+      data = random_packet(2100);
       send(data, 1'b1, 0);
       send(saved[n % 8], 1'b0, 0);
-      random_packet(data, 1 + $urandom % 100);
+      data = random_packet(1 + traffic_random() % 100);
       send(data, 1'b0, 0);
     end
     drain_all();
@@ -631,7 +705,7 @@ module tb_lane;
         drain_all();
         cfg_compress_en = 1'b1;
       end
-      random_packet(data, 1 + $urandom % 40);
+      data = random_packet(1 + traffic_random() % 40);
       send(data, 1'b0, 0);
     end
     cfg_compress_en = 1'b1;
