@@ -66,7 +66,6 @@ module lane_ctrl
   output logic [1:0]            out_we,
   output logic [5:0]            out_addr [2],
   output logic [BEAT_W-1:0]     out_wdata,
-  output logic                  out_read_bank,
 
   // history request credits
   input  logic                  hist_req,
@@ -235,12 +234,6 @@ module lane_ctrl
   end
 
   assign out_wdata = pack_write_data;
-
-  always_ff @(posedge clk) begin
-    if (drain_read) begin
-      out_read_bank <= drain_row[0];
-    end
-  end
 
   // history request credits
   logic [2:0] hist_credits;

@@ -24,7 +24,7 @@ module lane_drain
   output logic                   read_valid,
   output logic [6:0]             read_row,
   output logic                   row_freed,
-  input  logic [BEAT_W-1:0]      read_data,
+  input  logic [BEAT_W-1:0]      read_data [2],
 
   // beat two cycles after the credit, for the port registers
   output logic                   beat_valid,
@@ -136,12 +136,34 @@ module lane_drain
       d1_seq   <= first ? q_seq : cur_seq;
     end
     if (d1_valid) begin
-      beat_data  <= read_data;
       beat_bytes <= d1_bytes;
       beat_last  <= d1_last;
       beat_raw   <= d1_raw;
       beat_refs  <= d1_refs;
       beat_seq   <= d1_seq;
+    end
+  end
+
+  // Copy the bank select for each 16-bit slice of the beat, so that each copy is placed
+  // among its own multiplexers. The keep attribute stops synthesis from merging the copies.
+  localparam int SLICES  = 16;
+  localparam int SLICE_W = BEAT_W / SLICES;
+
+  logic [SLICES-1:0] read_bank;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (credit) begin
+        read_bank[s] <= ring_ptr[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (d1_valid) begin
+        beat_data[s * SLICE_W +: SLICE_W] <= read_bank[s] ? read_data[1][s * SLICE_W +: SLICE_W]
+                                                          : read_data[0][s * SLICE_W +: SLICE_W];
+      end
     end
   end
 

@@ -74,11 +74,15 @@ module lane_pack
 
   assign ref_data = {ref_end, ref_offset, ref_length, ref_distance};
 
+  // Hold the queue's valid in a register of its own, because the segment choice starts
+  // from it. A pop always finds the queue non-empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ref_count <= '0;
+      ref_count  <= '0;
+      head_valid <= 1'b0;
     end else begin
-      ref_count <= ref_count + 3'(ref_push) - 3'(ref_pop);
+      ref_count  <= ref_count + 3'(ref_push) - 3'(ref_pop);
+      head_valid <= ref_pop ? (ref_count > 3'd1 || ref_push) : (head_valid || ref_push);
     end
   end
 
@@ -102,10 +106,11 @@ module lane_pack
     end
   end
 
-  assign ref_space  = 4'd4 - 4'(ref_count);
-  assign head       = ref_entry[0];
-  assign head_valid = ref_count != '0;
+  assign ref_space = 4'd4 - 4'(ref_count);
+  assign head      = ref_entry[0];
   assign {head_end, head_offset, head_length, head_distance} = head;
+
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (ref_count != '0));
 
   // packet state
   logic                   active;
@@ -651,12 +656,15 @@ module lane_pack
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wq_push[0]) begin
-      wq_entry[wq_tail] <= wq_data[0];
-    end
-    if (wq_push[1]) begin
-      wq_entry[!wq_tail] <= wq_data[1];
+  for (genvar i = 0; i < 2; i++) begin : g_wq
+    logic second;
+
+    assign second = wq_push[1] && wq_tail != 1'(i);
+
+    always_ff @(posedge clk) begin
+      if (second || (wq_push[0] && wq_tail == 1'(i))) begin
+        wq_entry[i] <= second ? wq_data[1] : wq_data[0];
+      end
     end
   end
 

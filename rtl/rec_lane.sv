@@ -121,8 +121,6 @@ module rec_lane
   logic [5:0]        out_addr [2];
   logic [BEAT_W-1:0] out_wdata;
   logic [BEAT_W-1:0] out_rdata [2];
-  logic              out_read_bank;
-  logic [BEAT_W-1:0] out_data_read;
 
   for (genvar b = 0; b < 2; b++) begin : g_sram
     rec_sram_64x256 u_stage (
@@ -159,8 +157,7 @@ module rec_lane
     );
   end
 
-  assign stage_data    = stage_read_bank ? stage_rdata[1] : stage_rdata[0];
-  assign out_data_read = out_read_bank ? out_rdata[1] : out_rdata[0];
+  assign stage_data = stage_read_bank ? stage_rdata[1] : stage_rdata[0];
 
   // staging writer
   logic                 ingress_write;
@@ -290,7 +287,6 @@ module rec_lane
     .out_we              (out_we),
     .out_addr            (out_addr),
     .out_wdata           (out_wdata),
-    .out_read_bank       (out_read_bank),
     .hist_req            (hist_req),
     .hist_credit         (hist_req_credit_q),
     .hist_credit_ok      (hist_credit_ok),
@@ -509,7 +505,7 @@ module rec_lane
     .read_valid (drain_read),
     .read_row   (drain_row),
     .row_freed  (row_freed),
-    .read_data  (out_data_read),
+    .read_data  (out_rdata),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .beat_bytes (beat_bytes),

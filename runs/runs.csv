@@ -5,3 +5,4 @@ lane_03,2026-12-25,rec_lane,place,-111.8,-694.6,12.3,0,n/a,6782.7,41552
 lane_04,2026-12-25,rec_lane,place,19.9,0.0,12.3,0,n/a,6827.2,41387
 lane_05,2026-12-25,rec_lane,place,53.2,0.0,12.3,0,n/a,6782.4,41135
 lane_06,2026-12-25,rec_lane,place,1.2,0.0,12.3,0,n/a,6887.7,42076
+lane_07,2026-12-25,rec_lane,place,54.3,0.0,12.3,0,n/a,6925.5,42306
