@@ -6,3 +6,6 @@ lane_04,2026-12-25,rec_lane,place,19.9,0.0,12.3,0,n/a,6827.2,41387
 lane_05,2026-12-25,rec_lane,place,53.2,0.0,12.3,0,n/a,6782.4,41135
 lane_06,2026-12-25,rec_lane,place,1.2,0.0,12.3,0,n/a,6887.7,42076
 lane_07,2026-12-25,rec_lane,place,54.3,0.0,12.3,0,n/a,6925.5,42306
+top_01,2026-12-25,rec_top,placement (development netlist; DPL-0036 with hard regions),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top_02,2026-12-25,rec_top,place,-381.2,-27146.3,-13.6,42135,n/a,5638,36962
+top_03,2026-12-25,rec_top,early sign-off (SIGNOFF PARTIAL),n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -2,9 +2,11 @@ include = "signoff/rec_top.limits.toml"
 design = "designs/rec_top.json"
 patience = 3
 
-# the hardened lane's views
+# the hardened lane's views; its typical view comes from the provisional
+# abstract (make top-lane-abstract) until the lane writes one of its own
 [vars]
 lane = "build/rec_lane"
+lane_typical = "build/rec_top/lane"
 
 [[mode]]
 name = "func"
@@ -31,13 +33,39 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "rec_lane"
 lef = "$lane/rec_lane.lef"
 gds = "$lane/rec_lane.gds"
-lib = { slow = "$lane/rec_lane_SS.lib", fast = "$lane/rec_lane_FF.lib" }
+lib = { slow = "$lane/rec_lane_SS.lib", typical = "$lane_typical/rec_lane_TT.lib", fast = "$lane/rec_lane_FF.lib" }
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched by placement"
+
+# port budgets beyond the specification's: lite_phase and the scan ports in
+# functional mode, and every port in shift mode, as the constraints give them
+[[timing.port]]
+name = ["lite_phase", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "lite_phase"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # asynchronous resets
 [[crossing]]

@@ -1,0 +1,57 @@
+# rec_top implementation through placement
+
+TOP_BUILD ?= build/rec_top
+TOP_NETLIST ?= build/synth/rec_top.v
+
+# lane views: the hardened lane's when it has written them, else a provisional abstract
+# They are read as files, not made here, so the lane is built first by its own targets.
+LANE_VIEWS ?= $(if $(wildcard build/rec_lane/rec_lane.lef),build/rec_lane,$(TOP_BUILD)/lane)
+LANE_LEF ?= $(LANE_VIEWS)/rec_lane.lef
+LANE_LIB_SS ?= $(LANE_VIEWS)/rec_lane_SS.lib
+
+# placement density and timing-driven global placement
+TOP_DENSITY ?= 0.55
+TOP_TIMING_DRIVEN ?= 1
+
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) TAP_CELL=$(TAP_CELL) \
+  TOP_DENSITY=$(TOP_DENSITY) TOP_TIMING_DRIVEN=$(TOP_TIMING_DRIVEN)
+
+.PHONY: top-lane-abstract top-floorplan top-pdn top-place top-early top-clean
+
+top-lane-abstract: $(TOP_BUILD)/lane/rec_lane.lef
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-pdn: $(TOP_BUILD)/2_pdn.odb
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+
+# The lane's port list is read from its module header alone, so that the
+# abstract does not wait for the lane's body to elaborate.
+$(TOP_BUILD)/lane/rec_lane.lef: rtl/rec_pkg.sv rtl/rec_lane.sv flow/top/lane_abstract.py
+	mkdir -p $(TOP_BUILD)/lane
+	sed -n '1,/^);/p' rtl/rec_lane.sv > $(TOP_BUILD)/lane/ports.sv
+	echo endmodule >> $(TOP_BUILD)/lane/ports.sv
+	$(YOSYS) -q -p "read_slang rtl/rec_pkg.sv $(TOP_BUILD)/lane/ports.sv --top rec_lane; write_json $(TOP_BUILD)/lane/ports.json"
+	$(PYTHON) flow/top/lane_abstract.py --ports $(TOP_BUILD)/lane/ports.json --out $(TOP_BUILD)/lane
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.py flow/top/views.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) $(ORPYTHON) flow/top/floorplan.py 2>&1 | tee $(TOP_BUILD)/logs/1_floorplan.log
+	test -f $@
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl
+	$(TOP_ENV) $(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_pdn.log
+	test -f $@
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/top/guide.py flow/top/place.tcl constraints/rec_top.func.sdc
+	$(TOP_ENV) $(ORPYTHON) flow/top/guide.py 2>&1 | tee $(TOP_BUILD)/logs/3_0_guide.log
+	$(TOP_ENV) $(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
+	test -f $@
+
+$(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/common/picture.py
+	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(TOP_BUILD)/logs/3_place.png.log
+
+top-early: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/rec_top.toml --early $(TOP_BUILD)/3_place.odb
+
+top-clean:
+	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/logs $(TOP_BUILD)/reports
