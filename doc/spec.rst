@@ -345,7 +345,7 @@ Window floor
   verification has not finished, and ``hist_floor_row`` is the start row of
   the oldest such packet. It is high at the latest two cycles after the
   packet's first beat is registered at the lane input. The ingress counts a
-  packet as pending for 12 cycles after it sends the packet's first beat,
+  packet as pending for 13 cycles after it sends the packet's first beat,
   longer than the lane's report takes, and takes the oldest of its pending
   rows and the lanes' floors.
 
@@ -426,24 +426,31 @@ Top pipeline
 Ingress
 ~~~~~~~
 
-``rec_ingress`` sits in the west column beside the ``s_axis`` pins. A
-two-entry front buffer takes each transfer, so ``s_axis_tready`` is a
-register output. The lane is looked up at the port on a packet's first beat
-from the ``STEER`` shadow and travels with the packet. A first beat is
-admitted when the index clear has ended, the lead rule holds, the packet's
-lane has at least 64 staging credits and fewer than 32 packets are between
-admission and the egress. Every later beat of the packet is admitted at once,
-so a packet that has started passes at one beat a cycle and the port stalls
-only while a first beat waits. The lead check uses floor and head values that
-are two cycles old, so it is applied two rows tighter than the rule. A packet
-sent to a lane counts as pending for 12 cycles, which covers the time until
-the lane's floor shows it at the ingress.
+``rec_ingress`` sits in the west column beside the ``s_axis`` pins. Each
+transfer is captured in a port register with no logic in front of it but the
+capture enable. The port register and one head entry behind it form the
+two-entry front buffer, and a beat is admitted from the head entry when that
+holds one, else straight from the port register. ``s_axis_tready`` is a
+register output, and it counts the port register as full whenever it is high,
+so no beat in flight is lost. The lane of a packet's first beat is looked up
+from the port register and the ``STEER`` shadow in the cycle after the
+transfer, and it travels with the packet. A first beat is admitted when the
+index clear has ended, the lead rule holds, the packet's lane has at least 64
+staging credits and fewer than 32 packets are between admission and the
+egress. Every later beat of the packet is admitted at once, so a packet that
+has started passes at one beat a cycle and the port stalls only while a first
+beat waits. The lead check uses floor and head values that are two cycles
+old, so it is applied two rows tighter than the rule. A packet sent to a lane
+counts as pending for 13 cycles, which covers the time until the lane's floor
+shows it at the ingress.
 
-An admitted beat passes two register stages, where the last row is padded with
-zeros and the byte count is formed, and then the beat bus register. The
-append address leaves the second stage one cycle ahead of the bus, so the bank
-write is issued in the cycle in which its data is on the bus. A transfer on
-``s_axis`` reaches the lane's input register four cycles later.
+An admitted beat passes three register stages, where the last row is padded
+with zeros and the byte count is formed, and then the beat bus register. The
+third stage only delays the beat, so that the bus trails the wake by three
+cycles. The append address leaves the third stage one cycle ahead of the bus,
+so the bank write is issued in the cycle in which its data is on the bus. A
+transfer on ``s_axis`` reaches the beat bus register four cycles later and
+the lane's input register five cycles later.
 
 History banks and read crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,14 +624,15 @@ column end at the enable flop and only the short flop-to-gate path sees the
 early clock of the root.
 
 The wake must open a stopped lane clock before the lane's first beat arrives.
-The ingress raises the wake at the edge that takes the first beat on
-``s_axis``. A register beside the root repeats it one cycle later, the enable
-flop takes it one cycle after that, and the gate passes the lane's first clock
-edge in the cycle after the enable flop. The beat bus register holds the first
-beat three cycles after the wake rises, so the lane's input register captures
-the beat on its second clock edge. The wake therefore leads the bus by three
-cycles. It stays high for 15 cycles after the lane's last beat leaves the
-first ingress stage, and ``lane_busy`` keeps the gate open from then on.
+The ingress raises the wake one cycle after the edge that takes the first
+beat on ``s_axis``, from the port register. A register beside the root
+repeats it one cycle later, the enable flop takes it one cycle after that,
+and the gate passes the lane's first clock edge in the cycle after the enable
+flop. The beat bus register holds the first beat three cycles after the wake
+rises, so the lane's input register captures the beat on its second clock
+edge. The wake therefore leads the bus by three cycles. It stays high for 15
+cycles after the lane's last beat leaves the second ingress stage, and
+``lane_busy`` keeps the gate open from then on.
 
 Below the root the tree is built to these limits.
 

@@ -73,6 +73,7 @@ module rec_egress
   logic   [SEQ_W-1:0]       write_seq;
   logic   [SEQ_W-1:0]       credit_seq;
   logic   [SEQ_W-1:0]       retire_seq;
+  logic   [SEQ_W-1:0]       retire_base;
   logic   [LANE_W-1:0]      credit_lane;
   logic                     retire_clear;
   logic                     retire_stamp;
@@ -92,6 +93,7 @@ module rec_egress
   logic                     issue;
   logic                     current_free;
   logic [FIFO_IDX_W:0]      slots;
+  logic [FIFO_IDX_W:0]      slots_kept;
 
   // west-edge beat FIFO
   logic                     arrive_valid;
@@ -100,12 +102,17 @@ module rec_egress
   beat_t [FIFO_DEPTH-1:0]   fifo;
   logic [FIFO_IDX_W-1:0]    fifo_write;
   logic [FIFO_DEPTH-1:0]    fifo_read_select;
-  logic [FIFO_IDX_W:0]      fifo_count;
+  logic [FIFO_DEPTH-1:0]    fifo_valid;
+  logic                     fifo_ready;
   logic                     fifo_pop;
+  logic                     retiring;
   beat_t                    leaving;
   logic                     stamped;
   logic                     seq_bad;
   logic                     accepted;
+  logic                     accepted_raw;
+  logic [REF_COUNT_W-1:0]   accepted_refs;
+  logic                     accepted_seq_bad;
 
   // write each order entry at its sequence number
   always_ff @(posedge clk) begin
@@ -192,11 +199,18 @@ module rec_egress
     end
   end
 
+  // return a slot at each pop
+  // m_axis_tready only selects between sums formed from registers, so the
+  // port sees a shallow enable rather than an adder.
+  assign slots_kept = slots - (FIFO_IDX_W + 1)'(issue);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slots <= (FIFO_IDX_W + 1)'(FIFO_DEPTH);
+    end else if (fifo_pop) begin
+      slots <= slots_kept + (FIFO_IDX_W + 1)'(1);
     end else begin
-      slots <= slots - (FIFO_IDX_W + 1)'(issue) + (FIFO_IDX_W + 1)'(fifo_pop);
+      slots <= slots_kept;
     end
   end
 
@@ -230,7 +244,11 @@ module rec_egress
   end
 
   // hold the beats in flight on the credit loop
-  assign fifo_pop = (fifo_count != '0) & (~m_axis_tvalid | m_axis_tready);
+  // Each entry keeps its own valid bit, so m_axis_tready clears one flop
+  // instead of stepping a count.
+  assign fifo_ready = (fifo_valid & fifo_read_select) != '0;
+  assign fifo_pop   = fifo_ready & (~m_axis_tvalid | m_axis_tready);
+
   always_comb begin
     leaving = '0;
     for (int e = 0; e < FIFO_DEPTH; e++) begin
@@ -242,7 +260,7 @@ module rec_egress
     if (core_reset) begin
       fifo_write       <= '0;
       fifo_read_select <= FIFO_DEPTH'(1);
-      fifo_count       <= '0;
+      fifo_valid       <= '0;
     end else begin
       if (arrive_valid) begin
         fifo_write <= fifo_write + FIFO_IDX_W'(1);
@@ -250,7 +268,13 @@ module rec_egress
       if (fifo_pop) begin
         fifo_read_select <= {fifo_read_select[FIFO_DEPTH-2:0], fifo_read_select[FIFO_DEPTH-1]};
       end
-      fifo_count <= fifo_count + (FIFO_IDX_W + 1)'(arrive_valid) - (FIFO_IDX_W + 1)'(fifo_pop);
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        if (arrive_valid & (fifo_write == FIFO_IDX_W'(e))) begin
+          fifo_valid[e] <= 1'b1;
+        end else if (fifo_pop & fifo_read_select[e]) begin
+          fifo_valid[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -261,16 +285,30 @@ module rec_egress
   end
 
   // retire each packet at its last beat
-  assign stamped = leaving.last & retire_stamp;
-  assign retire  = fifo_pop & leaving.last;
+  assign stamped  = leaving.last & retire_stamp;
+  assign retiring = fifo_pop & leaving.last;
+
+  // count retired packets a cycle late and add the last one back
+  // Synthesis folds a counter's enable into its carry chain, so the sequence
+  // count takes the registered retire and m_axis_tready reaches one flop.
+  // The registered retire also goes to the ingress.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= retiring;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      retire_seq <= '0;
+      retire_base <= '0;
     end else if (retire) begin
-      retire_seq <= retire_seq + SEQ_W'(1);
+      retire_base <= retire_seq;
     end
   end
+
+  assign retire_seq = retire_base + SEQ_W'(retire);
 
   // load the output register
   always_ff @(posedge clk) begin
@@ -303,9 +341,26 @@ module rec_egress
     end
   end
 
-  // count completed packets
-  assign accepted = m_axis_tvalid & m_axis_tready & m_axis_tlast;
+  // register each completed packet before counting it
+  // Synthesis folds a counter's enable into its carry chain, so the counters
+  // run a cycle behind the port to keep m_axis_tready out of the adders.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (m_axis_tvalid) begin
+      accepted_raw     <= m_axis_tuser[TU_RAW];
+      accepted_refs    <= m_axis_tuser[TU_SEGMENT_LO-1:TU_REFS_LO];
+      accepted_seq_bad <= seq_bad;
+    end
+  end
+
+  // count completed packets
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pkt_out    <= '0;
@@ -314,13 +369,13 @@ module rec_egress
       seq_err    <= '0;
     end else if (accepted) begin
       pkt_out    <= pkt_out + 32'd1;
-      raw_count  <= raw_count + 32'(m_axis_tuser[TU_RAW]);
-      refs_count <= refs_count + 32'(m_axis_tuser[TU_SEGMENT_LO-1:TU_REFS_LO]);
-      seq_err    <= seq_err + 32'(seq_bad);
+      raw_count  <= raw_count + 32'(accepted_raw);
+      refs_count <= refs_count + 32'(accepted_refs);
+      seq_err    <= seq_err + 32'(accepted_seq_bad);
     end
   end
 
-  // the credits bound the FIFO
-  assert property (@(posedge clk) disable iff (core_reset) (fifo_count != (FIFO_IDX_W + 1)'(FIFO_DEPTH)) | ~arrive_valid | fifo_pop);
+  // check that the credits bound the FIFO
+  assert property (@(posedge clk) disable iff (core_reset) ~arrive_valid | ~fifo_valid[fifo_write] | fifo_pop);
 
 endmodule

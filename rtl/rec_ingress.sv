@@ -57,7 +57,7 @@ module rec_ingress
 
   localparam int CLEAR_CYCLES   = 272;
   localparam int WAKE_TAIL      = 15;
-  localparam int PENDING_CYCLES = 12;
+  localparam int PENDING_CYCLES = 13;
   localparam int LEAD_LIMIT     = LEAD_ROWS - (MAX_BEATS - 1) - 2;
   localparam int CANDIDATES     = 2 * LANES;
   localparam int ORDER_DEPTH    = 32;
@@ -71,19 +71,31 @@ module rec_ingress
     logic [LANE_W-1:0] lane;
   } beat_t;
 
+  // port register
+  logic [BEAT_W-1:0] port_data;
+  logic [KEEP_W-1:0] port_keep;
+  logic              port_last;
+  logic [3:0]        port_hash;
+  logic [LANE_W-1:0] port_lane_held;
+  logic              port_valid;
+  logic              port_ready;
+  logic              port_held;
+  logic              port_held_next;
+  logic              port_full;
+  logic              arrive;
+  logic              move;
+
   // front buffer
   beat_t             port_beat;
   beat_t             head;
-  beat_t             skid;
+  beat_t             front;
   logic              head_valid;
-  logic              skid_valid;
   logic              head_valid_next;
-  logic              skid_valid_next;
+  logic              head_load;
+  logic              front_valid;
   logic              port_first;
   logic [LANE_W-1:0] port_lane;
-  logic              push;
   logic              pop;
-  logic              refill;
 
   // admission state
   logic                 admit;
@@ -162,87 +174,137 @@ module rec_ingress
   logic [BEAT_W-1:0]    padded;
   logic [COUNT_W-1:0]   byte_count;
 
-  // look up the lane of a first beat at the port
-  assign port_lane = steer[2 * s_axis_hash +: 2];
+  // pipeline stage three
+  logic [LANES-1:0]     p3_valid;
+  logic                 p3_drop;
+  logic [BEAT_W-1:0]    p3_data;
+  logic [COUNT_W-1:0]   p3_bytes;
+  logic                 p3_last;
+  logic                 p3_first;
+  logic [HIST_ROW_W-1:0] p3_row;
+  logic [ABS_ROW_W-1:0] p3_start_row;
+  logic [SEQ_W-1:0]     p3_seq;
+  logic                 p3_commit;
+  logic                 p3_clear;
+  logic [LANE_W-1:0]    p3_lane;
 
-  assign port_beat.data  = s_axis_tdata;
-  assign port_beat.keep  = s_axis_tkeep;
-  assign port_beat.last  = s_axis_tlast;
-  assign port_beat.first = port_first;
-  assign port_beat.lane  = port_lane;
-
-  assign push   = s_axis_tvalid & s_axis_tready;
-  assign pop    = head_valid & admit;
-  assign refill = pop | ~head_valid;
-
-  // track packet boundaries at the port
+  // capture each transfer at the pins
+  // The port flops take the pins with nothing in front of them but the
+  // capture enable, because the input delay leaves too little of the cycle
+  // for the steering lookup or the buffer control.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      port_first <= 1'b1;
-    end else if (push) begin
-      port_first <= s_axis_tlast;
+    port_valid <= s_axis_tvalid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_axis_tvalid & s_axis_tready) begin
+      port_data <= s_axis_tdata;
+      port_keep <= s_axis_tkeep;
+      port_last <= s_axis_tlast;
+      port_hash <= s_axis_hash;
     end
   end
 
-  // update the front buffer
-  always_comb begin
-    if (refill) begin
-      head_valid_next = skid_valid | push;
-      skid_valid_next = skid_valid & push;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      port_ready <= 1'b0;
     end else begin
-      head_valid_next = head_valid;
-      skid_valid_next = skid_valid | push;
+      port_ready <= s_axis_tready;
     end
+  end
+
+  // look up the lane of a first beat from the port register
+  // The lookup is taken in the cycle after the transfer and kept while the
+  // beat waits in the port register, so a STEER write cannot move it later.
+  assign port_lane = port_held ? port_lane_held : steer[2 * port_hash +: 2];
+
+  always_ff @(posedge clk) begin
+    port_lane_held <= port_lane;
+  end
+
+  assign port_beat.data  = port_data;
+  assign port_beat.keep  = port_keep;
+  assign port_beat.last  = port_last;
+  assign port_beat.first = port_first;
+  assign port_beat.lane  = port_lane;
+
+  // admit from the head entry, else straight from the port register
+  assign arrive      = port_valid & port_ready;
+  assign port_full   = arrive | port_held;
+  assign front       = head_valid ? head : port_beat;
+  assign front_valid = head_valid | port_full;
+  assign pop         = front_valid & admit;
+  assign move        = port_full & (~head_valid | pop);
+
+  // track packet boundaries as beats leave the port register
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      port_first <= 1'b1;
+    end else if (move) begin
+      port_first <= port_last;
+    end
+  end
+
+  // move a waiting beat from the port register to the head entry
+  assign head_load = head_valid ? (pop & port_full) : (port_full & ~pop);
+
+  always_comb begin
+    if (head_valid) begin
+      head_valid_next = ~pop | port_full;
+    end else begin
+      head_valid_next = port_full & ~pop;
+    end
+    port_held_next = port_full & ~move;
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      port_held  <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
+      port_held  <= port_held_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill & (skid_valid | push)) begin
-      head <= skid_valid ? skid : port_beat;
+    if (head_load) begin
+      head <= port_beat;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push & (~refill | skid_valid)) begin
-      skid <= port_beat;
-    end
-  end
-
-  // take a beat only while the front buffer has room
+  // take a beat only while the port register and the head entry have room
+  // The port register is counted as full whenever s_axis_tready is high,
+  // because whether a beat arrived at this edge is known only after it.
   always_ff @(posedge clk) begin
     if (core_reset | core_reset_next) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= clear_done & ~(head_valid_next & skid_valid_next);
+      s_axis_tready <= clear_done & ~(head_valid_next & (port_held_next | s_axis_tready));
     end
   end
 
-  // decide admission at the head
-  assign lane       = head.first ? head.lane : packet_lane;
-  assign beat_index = head.first ? '0 : beat_count;
-  assign drop       = (beat_index == COUNT_W'(MAX_BEATS - 1)) & (~head.last | head.keep[LAST_MAX_FILL]);
+  // check that no transfer lands on a held beat
+  assert property (@(posedge clk) disable iff (core_reset) ~(arrive & port_held));
+
+  // decide admission at the front entry
+  assign lane       = front.first ? front.lane : packet_lane;
+  assign beat_index = front.first ? '0 : beat_count;
+  assign drop       = (beat_index == COUNT_W'(MAX_BEATS - 1)) & (~front.last | front.keep[LAST_MAX_FILL]);
 
   always_comb begin
-    if (discard | ~head.first) begin
+    if (discard | ~front.first) begin
       admit = 1'b1;
     end else begin
-      admit = clear_done & lead_ok & order_ok & credit_ok[head.lane];
+      admit = clear_done & lead_ok & order_ok & credit_ok[front.lane];
     end
   end
 
   assign send        = pop & ~discard;
-  assign admit_first = send & head.first;
+  assign admit_first = send & front.first;
   assign drop_event  = send & drop;
-  assign commit      = send & head.last & ~drop;
+  assign commit      = send & front.last & ~drop;
 
   // advance the packet state
   always_ff @(posedge clk) begin
@@ -255,15 +317,15 @@ module rec_ingress
       clear_pending <= 1'b1;
     end else if (pop) begin
       if (discard) begin
-        discard <= ~head.last;
+        discard <= ~front.last;
       end else if (drop) begin
-        discard    <= ~head.last;
+        discard    <= ~front.last;
         beat_count <= '0;
         next_row   <= head_row;
       end else begin
         beat_count <= beat_index + COUNT_W'(1);
         next_row   <= next_row + ABS_ROW_W'(1);
-        if (head.last) begin
+        if (front.last) begin
           head_row      <= next_row + ABS_ROW_W'(1);
           seq           <= seq + SEQ_W'(1);
           clear_pending <= 1'b0;
@@ -274,7 +336,7 @@ module rec_ingress
 
   always_ff @(posedge clk) begin
     if (admit_first) begin
-      packet_lane <= head.lane;
+      packet_lane <= front.lane;
       start_row   <= next_row;
     end
   end
@@ -373,7 +435,7 @@ module rec_ingress
       pending_timer <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        if (admit_first & (head.lane == LANE_W'(l))) begin
+        if (admit_first & (front.lane == LANE_W'(l))) begin
           pending_valid[l] <= 1'b1;
           pending_timer[l] <= 4'(PENDING_CYCLES);
         end else if (pending_timer[l] != '0) begin
@@ -386,7 +448,7 @@ module rec_ingress
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (admit_first & (head.lane == LANE_W'(l)) & ~pending_valid[l]) begin
+      if (admit_first & (front.lane == LANE_W'(l)) & ~pending_valid[l]) begin
         pending_row[l] <= next_row;
       end
     end
@@ -422,13 +484,13 @@ module rec_ingress
     end
   end
 
-  // wake a lane from its first beat at the port until its beats have passed
+  // wake a lane from its first beat in the port register until its beats have passed
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      wake_reload[l] = (push & port_first & (port_lane == LANE_W'(l)))
+      wake_reload[l] = (port_full & port_first & (port_lane == LANE_W'(l)))
                      | (head_valid & head.first & (head.lane == LANE_W'(l)))
-                     | (skid_valid & skid.first & (skid.lane == LANE_W'(l)))
-                     | p1_valid[l];
+                     | p1_valid[l]
+                     | p2_valid[l];
     end
   end
 
@@ -462,14 +524,14 @@ module rec_ingress
   always_ff @(posedge clk) begin
     if (send) begin
       p1_drop      <= drop;
-      p1_data      <= head.data;
-      p1_keep      <= head.keep;
-      p1_last      <= head.last;
-      p1_first     <= head.first;
+      p1_data      <= front.data;
+      p1_keep      <= front.keep;
+      p1_last      <= front.last;
+      p1_first     <= front.first;
       p1_row       <= next_row[HIST_ROW_W-1:0];
-      p1_start_row <= head.first ? next_row : start_row;
+      p1_start_row <= front.first ? next_row : start_row;
       p1_seq       <= seq;
-      p1_commit    <= head.last & ~drop;
+      p1_commit    <= front.last & ~drop;
       p1_clear     <= clear_pending;
       p1_lane      <= lane;
     end
@@ -508,9 +570,34 @@ module rec_ingress
     end
   end
 
-  // append to the history from stage two
-  assign append_valid = (p2_valid != '0) & ~p2_drop;
-  assign append_row   = p2_row;
+  // hold the beat one more stage so the bus trails the wake by three cycles
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      p3_valid <= '0;
+    end else begin
+      p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_valid != '0) begin
+      p3_drop      <= p2_drop;
+      p3_data      <= p2_data;
+      p3_bytes     <= p2_bytes;
+      p3_last      <= p2_last;
+      p3_first     <= p2_first;
+      p3_row       <= p2_row;
+      p3_start_row <= p2_start_row;
+      p3_seq       <= p2_seq;
+      p3_commit    <= p2_commit;
+      p3_clear     <= p2_clear;
+      p3_lane      <= p2_lane;
+    end
+  end
+
+  // append to the history from stage three
+  assign append_valid = (p3_valid != '0) & ~p3_drop;
+  assign append_row   = p3_row;
 
   // drive the lane bus
   always_ff @(posedge clk) begin
@@ -520,25 +607,25 @@ module rec_ingress
       crc_drop   <= 1'b0;
       crc_commit <= 1'b0;
     end else begin
-      in_valid   <= p2_valid;
+      in_valid   <= p3_valid;
       crc_append <= append_valid;
-      crc_drop   <= (p2_valid != '0) & p2_drop;
-      crc_commit <= (p2_valid != '0) & p2_commit;
+      crc_drop   <= (p3_valid != '0) & p3_drop;
+      crc_commit <= (p3_valid != '0) & p3_commit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p2_valid != '0) begin
-      in_data      <= p2_data;
-      in_bytes     <= p2_bytes;
-      in_last      <= p2_last;
-      in_drop      <= p2_drop;
-      in_seq       <= p2_seq;
-      in_start_row <= p2_start_row;
-      crc_row      <= p2_row;
-      crc_first    <= p2_first;
-      crc_lane     <= p2_lane;
-      crc_clear    <= p2_clear;
+    if (p3_valid != '0) begin
+      in_data      <= p3_data;
+      in_bytes     <= p3_bytes;
+      in_last      <= p3_last;
+      in_drop      <= p3_drop;
+      in_seq       <= p3_seq;
+      in_start_row <= p3_start_row;
+      crc_row      <= p3_row;
+      crc_first    <= p3_first;
+      crc_lane     <= p3_lane;
+      crc_clear    <= p3_clear;
     end
   end
 
