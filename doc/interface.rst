@@ -209,9 +209,8 @@ below. Where the order is free, a testbench must accept either outcome.
      - The read returns the value from before the change.
    * - A STEER write while a packet is passing.
      - The packet keeps the lane that it got at its first beat. A first beat
-       taken at the write's handshake edge or at the ``clk`` edge after it
-       uses the old entry, and one taken at any later edge uses the new
-       entry.
+       taken at the write's handshake edge uses the old entry, and one taken
+       at any later edge uses the new entry.
    * - A CTRL write while packets are in the block.
      - A packet uses the values in the shadow when its lane starts to encode
        it. For packets already taken on ``s_axis`` the order against the write
