@@ -404,6 +404,21 @@ module rec_top_tb;
     return 0;
   endfunction
 
+  // window end of a packet's first anchor, or -1
+  function automatic int first_anchor(byte unsigned data[], logic [7:0] mask);
+    logic [31:0] fp;
+    for (int i = 7; i < data.size(); i++) begin
+      fp = 32'h0;
+      for (int j = i - 7; j <= i; j++) begin
+        fp = crc_step(fp, data[j]);
+      end
+      if ((fp[31:24] & mask) == 8'h00) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic int steer_lane(logic [31:0] steer, logic [15:0] hash);
     return int'(2'(steer >> (2 * int'(hash[3:0]))));
   endfunction
@@ -497,8 +512,9 @@ module rec_top_tb;
     ambiguous = cycle >= cfg_lo && cycle <= cfg_hi + CFG_SETTLE;
     tx_lane = lane_new;
     tx_exact = 1;
-    if (cfg_write && cycle <= cfg_lo + 1) begin
-      // a first beat at the write's edge or the next one keeps the old entry
+    if (cfg_write && cycle <= cfg_lo) begin
+      // a first beat taken at the write's edge keeps the old entry, because
+      // the lane is looked up from the port register a cycle later
       tx_lane = lane_old;
     end else if (ambiguous && !cfg_write && lane_old != lane_new) begin
       tx_lane = -1;
@@ -624,7 +640,8 @@ module rec_top_tb;
     end
 
     // Only a first beat waits for admission. With the two-entry front buffer
-    // the wait can hold back the two beats behind it, and no later beat.
+    // (the port register and the head entry) the wait can hold back the two
+    // beats behind it, and no later beat.
     if (tx_active && s_axis_tvalid && s_axis_tready === 1'b0 && rst_n && tx_beat >= 3 && !tx_flush) begin
       error($sformatf("s_axis_tready low at beat %0d of packet %0d", tx_beat, tx_packet.id));
     end
@@ -1085,6 +1102,28 @@ module rec_top_tb;
     phase_previous = lite_phase;
   end
 
+  // The AXI4-Lite outputs, the reset force included, change only at a clk
+  // edge that ends a cycle with lite_phase high. The rule holds once the first
+  // core reset has set the divider.
+  logic [36:0] lite_out_previous;
+  logic        lite_edge_previous;
+  bit          lite_out_judged;
+
+  always @(posedge clk) begin
+    logic [36:0] lite_out;
+    lite_out = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_rdata};
+    if (lite_out_judged && lite_out !== lite_out_previous && lite_edge_previous !== 1'b1) begin
+      error($sformatf("AXI4-Lite outputs change at a clk edge that is not a lite_clk edge (aw %b w %b b %b ar %b r %b, were %b %b %b %b %b)",
+                      lite_out[36], lite_out[35], lite_out[34], lite_out[33], lite_out[32], lite_out_previous[36],
+                      lite_out_previous[35], lite_out_previous[34], lite_out_previous[33], lite_out_previous[32]));
+    end
+    if (!rst_n && core_low >= SYNC_GRACE) begin
+      lite_out_judged = 1;
+    end
+    lite_out_previous = lite_out;
+    lite_edge_previous = lite_phase;
+  end
+
   // AXI4-Lite master on lite_clk edges
   typedef struct packed {
     logic [1:0]  kind;
@@ -1100,6 +1139,7 @@ module rec_top_tb;
   lite_op_t lite_queue[$];
   lite_op_t lite_op;
   bit lite_busy;
+  bit response_hold;
   bit lite_hold;
   bit lite_released;
   bit aw_done;
@@ -1134,7 +1174,7 @@ module rec_top_tb;
       s_axil_wvalid <= has_write;
       s_axil_arvalid <= has_read;
     end else if (!in_reset && lite_edge) begin
-      if (s_axil_bvalid === 1'b1) begin
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
         if (!(lite_busy && has_write && aw_done && w_done && !b_done)) begin
           error("s_axil_bvalid without a completed write address and data");
         end else begin
@@ -1144,7 +1184,7 @@ module rec_top_tb;
           end
         end
       end
-      if (s_axil_rvalid === 1'b1) begin
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
         if (!(lite_busy && has_read && ar_done && !r_done)) begin
           error("s_axil_rvalid without a read address");
         end else begin
@@ -1205,6 +1245,12 @@ module rec_top_tb;
     end
     if (lite_edge && !in_reset) begin
       lite_released = 0;
+    end
+
+    // hold a response on request, changing ready only at lite_clk edges
+    if (lite_edge || in_reset) begin
+      s_axil_bready <= !response_hold;
+      s_axil_rready <= !response_hold;
     end
   end
 
@@ -1462,6 +1508,13 @@ module rec_top_tb;
              in_stalls_at[0], in_stalls_at[1], in_stalls_at[2], in_stalls_at[3]);
     figure = (out_rate < in_rate) ? out_rate : in_rate;
     $display("FIGURE ingress_gbps %0.1f", figure);
+
+    // Four lanes that examine a beat's 32 bytes a cycle between them take one
+    // beat a cycle, so the steady part of this traffic sees no stall.
+    if (LANES * rec_pkg::LANE_BYTES == BEAT_BYTES && in_stalls != 0) begin
+      error($sformatf("literal: s_axis_tready low in %0d cycles of the steady part, where one beat a cycle is sustained",
+                      in_stalls));
+    end
     check_counters();
   endtask
 
@@ -1658,6 +1711,8 @@ module rec_top_tb;
     lite_write(REG_STEER, STEER_RESET);
     lite_write(REG_CTRL, 32'h0000_0300, 4'b0010);
     lite_expect(REG_CTRL, 32'h0000_0301, 32'hFFFF_FFFF, "CTRL after a strobed write");
+    lite_write(REG_CTRL, 32'h0000_AA00, 4'b0001);
+    lite_expect(REG_CTRL, 32'h0000_0300, 32'hFFFF_FFFF, "CTRL after a write of byte 0 only");
     lite_write(REG_CTRL, CTRL_RESET);
     wait_cycles(8);
 
@@ -1865,6 +1920,39 @@ module rec_top_tb;
     send(p);
     send(repeat_packet(p, 1));
     wait_drained(50000);
+
+    // Repeats with one byte changed in every 9 or 10, so that every matching
+    // run is 8 or 9 bytes long, just under and at the minimum run.
+    phase_name = "window minimum run";
+    part_a = new_packet(1024, 2);
+    send(part_a);
+    for (int spacing = 9; spacing <= 10; spacing++) begin
+      p = repeat_packet(part_a, 2);
+      for (int i = 0; i < p.data.size(); i += spacing) begin
+        p.data[i] = p.data[i] ^ 8'hFF;
+      end
+      send(p);
+    end
+    wait_drained(50000);
+
+    // A run that reaches the packet's end with 5 to 7 bytes in its last
+    // eight-byte compare, and one changed byte in that compare (byte 4 of it),
+    // must stop at that byte.
+    phase_name = "window last compare";
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tail = 5; tail <= 7; tail++) begin
+        do begin
+          part_a = new_packet(256, lane);
+          start = first_anchor(part_a.data, ctrl_reg[15:8]) - 7;
+        end while (start < 0 || start > 96);
+        send(part_a);
+        p = repeat_packet(part_a, lane);
+        p.data = new[start + 8 * ((160 - start) / 8) + tail](part_a.data);
+        p.data[p.data.size() - tail + 4] = p.data[p.data.size() - tail + 4] ^ 8'h01;
+        send(p);
+      end
+    end
+    wait_drained(50000);
     check_counters();
   endtask
 
@@ -1917,8 +2005,14 @@ module rec_top_tb;
     check_counters();
   endtask
 
+  // AXI4-Lite access across a reset
+  localparam int HOLD_NONE     = 0;
+  localparam int HOLD_READ     = 1;
+  localparam int HOLD_RVALID   = 2;
+  localparam int HOLD_BVALID   = 3;
+
   // one reset scenario in mid-traffic, with accesses in the first cycle after it
-  task automatic reset_case(string label, bit core, bit lite, int length, int phase, bit hold_read);
+  task automatic reset_case(string label, bit core, bit lite, int length, int phase, int hold);
     logic [31:0] steer_read;
     logic [31:0] id_read;
     tb_packet marker;
@@ -1940,15 +2034,33 @@ module rec_top_tb;
     wait_cycles(rand_range(20, 600));
     in_before = count_in;
     lite_results.delete();
-    if (hold_read) begin
+    if (hold == HOLD_READ) begin
       lite_queue.push_back({LITE_READ, REG_ID, 32'h0, 4'h0});
       @(posedge clk);
+    end
+
+    // leave a response waiting, so that the reset must take it down
+    if (hold == HOLD_RVALID || hold == HOLD_BVALID) begin
+      response_hold = 1;
+      if (hold == HOLD_RVALID) begin
+        lite_queue.push_back({LITE_READ, REG_ID, 32'h0, 4'h0});
+      end else begin
+        lite_queue.push_back({LITE_WRITE, 12'h100, 32'h0BAD_F00D, 4'hF});
+      end
+      for (int t = 0; s_axil_rvalid !== 1'b1 && s_axil_bvalid !== 1'b1; t++) begin
+        if (t > 200) begin
+          fatal($sformatf("%s: no AXI4-Lite response to hold", label));
+        end
+        @(posedge clk);
+      end
+      wait_cycles(noise_range(0, 5));
     end
     traffic_on = 0;
     fork
       apply_reset(core, lite, length, phase);
     join_none
     wait (lite_hold);
+    response_hold = 0;
 
     // accesses waiting for the first cycle after the reset
     if (core) begin
@@ -1963,7 +2075,7 @@ module rec_top_tb;
     while (lite_queue.size() > 0 || lite_busy) begin
       @(posedge clk);
     end
-    if (hold_read) begin
+    if (hold == HOLD_READ || hold == HOLD_RVALID) begin
       id_read = (lite_results.size() > 1) ? lite_results[0] : 32'h0;
       if (id_read != ID_VALUE) begin
         error($sformatf("%s: the read held across the reset returns %h", label, id_read));
@@ -1991,15 +2103,21 @@ module rec_top_tb;
     gap_pct = 5;
     ready_pct = 90;
     phase = rand_range(0, 1);
-    reset_case("core reset alone", 1, 0, RESET_CYCLES, phase, 0);
-    reset_case("core reset alone, other phase", 1, 0, RESET_CYCLES + 1, 1 - phase, 0);
-    reset_case("AXI4-Lite reset alone", 0, 1, RESET_CYCLES, phase, 0);
-    reset_case("AXI4-Lite reset alone, other phase", 0, 1, RESET_CYCLES + 1, 1 - phase, 0);
-    reset_case("both resets", 1, 1, RESET_CYCLES, phase, 0);
-    reset_case("both resets, other phase", 1, 1, RESET_CYCLES + 1, 1 - phase, 0);
-    reset_case("core reset under a held read", 1, 0, RESET_CYCLES, rand_range(0, 1), 1);
-    reset_case("AXI4-Lite reset under a held read", 0, 1, RESET_CYCLES, rand_range(0, 1), 1);
-    reset_case("core reset from a random point", 1, 0, RESET_CYCLES + rand_range(0, 8), -1, 0);
+    reset_case("core reset alone", 1, 0, RESET_CYCLES, phase, HOLD_NONE);
+    reset_case("core reset alone, other phase", 1, 0, RESET_CYCLES + 1, 1 - phase, HOLD_NONE);
+    reset_case("AXI4-Lite reset alone", 0, 1, RESET_CYCLES, phase, HOLD_NONE);
+    reset_case("AXI4-Lite reset alone, other phase", 0, 1, RESET_CYCLES + 1, 1 - phase, HOLD_NONE);
+    reset_case("both resets", 1, 1, RESET_CYCLES, phase, HOLD_NONE);
+    reset_case("both resets, other phase", 1, 1, RESET_CYCLES + 1, 1 - phase, HOLD_NONE);
+    reset_case("core reset under a held read", 1, 0, RESET_CYCLES, rand_range(0, 1), HOLD_READ);
+    reset_case("AXI4-Lite reset under a held read", 0, 1, RESET_CYCLES, rand_range(0, 1), HOLD_READ);
+    for (int p = 0; p < 2; p++) begin
+      reset_case("core reset under a waiting read response", 1, 0, RESET_CYCLES, p, HOLD_RVALID);
+      reset_case("AXI4-Lite reset under a waiting read response", 0, 1, RESET_CYCLES, p, HOLD_RVALID);
+      reset_case("core reset under a waiting write response", 1, 0, RESET_CYCLES, p, HOLD_BVALID);
+      reset_case("AXI4-Lite reset under a waiting write response", 0, 1, RESET_CYCLES, p, HOLD_BVALID);
+    end
+    reset_case("core reset from a random point", 1, 0, RESET_CYCLES + rand_range(0, 8), -1, HOLD_NONE);
     phase_name = "resets final";
     traffic_on = 1;
     wait_cycles(2000);
@@ -2185,6 +2303,8 @@ module rec_top_tb;
     lite_results.delete();
     lite_completed = 0;
     lite_op = '0;
+    response_hold = 0;
+    lite_out_judged = 0;
     next_id = 0;
     traffic_on = 0;
     count_repeats = 0;

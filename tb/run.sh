@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 period_ns=0.943
 mkdir -p "$build"
 
