@@ -1,6 +1,14 @@
 include = "signoff/rec_lane.limits.toml"
 design = "designs/rec_lane.json"
 
+# 42,000 cells with gate simulation, mutants and extraction at two corners in both modes
+patience = 4
+
+# build folders; -D lane=... and -D synth=... judge a copy
+[vars]
+lane = "build/rec_lane"
+synth = "build/synth/rec_lane.v"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rec_lane.func.sdc"]
@@ -37,5 +45,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [files]
-synth = "build/synth/rec_lane.v"
-odb = "build/rec_lane/5_place.odb"
+synth = "$synth"
+odb = "$lane/8_route.odb"
+gds = "$lane/rec_lane.gds"

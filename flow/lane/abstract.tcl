@@ -13,7 +13,19 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(SRAM_LIBS)] {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# a routed database gets extracted parasitics and its built tree, a placed one estimates
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set ::clock_tree_built 1
+}
 set ::rec_timing_view 1
 read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name rec_lane_$::env(CORNER) -cell_name rec_lane $::env(OUT)

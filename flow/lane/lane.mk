@@ -81,15 +81,16 @@ $(LANE)/5_place.png: $(LANE)/5_place.odb flow/common/picture.py
 	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(LANE)/5_place.png.log
 
 # abstract for the top: LEF, and Liberty at SS and at FF, each in a session of its own
-$(LANE)/rec_lane.lef: $(LANE)/5_place.odb flow/lane/abstract.tcl
+# (written from the routed database, with extracted parasitics)
+$(LANE)/rec_lane.lef: $(LANE)/8_route.odb flow/lane/abstract.tcl
 	IN_ODB=$< OUT=$@ VIEW=lef $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_lef.log
 
-$(LANE)/rec_lane_%.lib: $(LANE)/5_place.odb flow/lane/abstract.tcl $(LANE_SDC_ALL) | libs
-	IN_ODB=$< OUT=$@ VIEW=lib CORNER=$* CORNER_LIBS="$($*_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SDC_FUNC=$(LANE_SDC_FUNC) \
+$(LANE)/rec_lane_%.lib: $(LANE)/8_route.odb flow/lane/abstract.tcl $(LANE_SDC_ALL) | libs
+	IN_ODB=$< OUT=$@ VIEW=lib ROUTED=1 CORNER=$* CORNER_LIBS="$($*_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SDC_FUNC=$(LANE_SDC_FUNC) \
 	  $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_$*.log
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract lane-check lane-gate lane-early clean-lane
-lane: lane-place lane-abstract
+lane: lane-place lane-gds lane-abstract
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -113,3 +114,95 @@ lane-early: $(LANE)/5_place.odb
 
 clean-lane:
 	rm -rf $(LANE)
+
+# back end: 8 threads pinned for OpenROAD, apart from the shared setting
+BE_THREADS := 8
+BE_OPENROAD := openroad -no_init -no_splash -threads $(BE_THREADS) -exit
+BE_ORPYTHON := openroad -no_splash -threads $(BE_THREADS) -python -exit
+
+# scan stitching
+SCAN_CHAINS := 4
+SCAN_BAND := 2.16
+SCAN_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+LANE_STITCH_SETTINGS = $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_BUFFER)
+
+# clock tree and repair
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUFFERS := BUFx12f_ASAP7_75t_$(PRIMARY_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_TAG)
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 40
+CLOCK_MIN_LAYER := M5
+SRAM_CLOCK_LEAD := 65
+SRAM_GATE_CELL := ICGx4_ASAP7_75t_$(PRIMARY_TAG)
+SRAM_GATE_CLEARANCE := 3.5
+SRAM_CLOCK_REPEATER := BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+HOLD_MARGIN := 5
+LANE_CTS_SETTINGS = $(CTS_ROOT_BUFFER) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+  $(CLOCK_MIN_LAYER) $(SRAM_CLOCK_LEAD) $(SRAM_GATE_CELL) $(SRAM_GATE_CLEARANCE) $(SRAM_CLOCK_REPEATER) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE)
+LANE_CORNER_ENV = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SDC_FUNC=$(LANE_SDC_FUNC) \
+  DONT_USE="$(DONT_USE)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) HOLD_MARGIN=$(HOLD_MARGIN)
+
+# routing
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_REPAIR := 1
+FILL_CELLS := FILLER_ASAP7_75t_$(PRIMARY_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_TAG)
+LANE_ROUTE_SETTINGS = $(ROUTE_ADJUSTMENT) $(ROUTE_REPAIR) "$(FILL_CELLS)" $(LANE_CTS_SETTINGS)
+
+# stage 6: scan chains stitched by placement
+$(LANE)/6_stitch.stamp: FORCE $(LANE)/5_place.odb
+	@$(STAMP) $@ $(LANE)/5_place.odb flow/lane/stitch.py flow/lane/plan.py -- $(LANE_STITCH_SETTINGS)
+
+$(LANE)/6_stitch.odb: $(LANE)/6_stitch.stamp
+	IN_ODB=$(LANE)/5_place.odb OUT_ODB=$@.tmp OUT_CHAINS=$(LANE)/scan_chains.tsv SCAN_CHAINS=$(SCAN_CHAINS) \
+	  SCAN_BAND=$(SCAN_BAND) SCAN_BUFFER=$(SCAN_BUFFER) $(BE_ORPYTHON) flow/lane/stitch.py 2>&1 | tee $(LANE)/6_stitch.log
+	mv $@.tmp $@
+
+# stage 7: clock tree, SRAM clock taps, repair at SS and FF
+$(LANE)/7_cts.stamp: FORCE $(LANE)/6_stitch.odb | libs
+	@$(STAMP) $@ $(LANE)/6_stitch.odb flow/lane/cts.tcl flow/lane/sram_clock.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) -- $(LANE_CTS_SETTINGS)
+
+$(LANE)/7_cts.odb: $(LANE)/7_cts.stamp
+	IN_ODB=$(LANE)/6_stitch.odb OUT_ODB=$@.tmp $(LANE_CORNER_ENV) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+	  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_GATE_CELL=$(SRAM_GATE_CELL) SRAM_GATE_CLEARANCE=$(SRAM_GATE_CLEARANCE) SRAM_CLOCK_REPEATER=$(SRAM_CLOCK_REPEATER) $(BE_OPENROAD) flow/lane/cts.tcl 2>&1 | tee $(LANE)/7_cts.log
+	mv $@.tmp $@
+
+# stage 8: global and detailed routing, fill
+$(LANE)/8_route.stamp: FORCE $(LANE)/7_cts.odb
+	@$(STAMP) $@ $(LANE)/7_cts.odb flow/lane/route.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) -- $(LANE_ROUTE_SETTINGS)
+
+$(LANE)/8_route.odb: $(LANE)/8_route.stamp
+	IN_ODB=$(LANE)/7_cts.odb OUT_ODB=$@.tmp GRT_ODB=$(LANE)/8_grt.odb REPORT=$(LANE)/8_route $(LANE_CORNER_ENV) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_REPAIR=$(ROUTE_REPAIR) FILL_CELLS="$(FILL_CELLS)" \
+	  $(BE_OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE)/8_route.log
+	mv $@.def $(LANE)/8_route.def
+	mv $@.tmp $@
+
+# stage 9: GDS from the routed DEF, with the kit's cell layouts; the SRAMs have none and stay black boxes
+LANE_CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+
+$(LANE)/rec_lane.gds: $(LANE)/8_route.odb flow/lane/gds.py
+	IN_DEF=$(LANE)/8_route.def OUT_GDS=$@.tmp TOP=rec_lane TECH_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEFS="$(LANE_LEFS)" CELL_GDS="$(LANE_CELL_GDS)" ALLOW_EMPTY="fakeram.*" \
+	  $(PYTHON) flow/lane/gds.py 2>&1 | tee $(LANE)/9_gds.log
+	mv $@.tmp $@
+
+# routed layout picture
+$(LANE)/8_route.png: $(LANE)/8_route.odb flow/common/picture.py
+	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(LANE)/8_route.png.log
+
+.PHONY: lane-stitch lane-cts lane-route lane-gds
+lane-stitch: $(LANE)/6_stitch.odb
+lane-cts: $(LANE)/7_cts.odb
+lane-route: $(LANE)/8_route.odb $(LANE)/8_route.png
+lane-gds: $(LANE)/rec_lane.gds
+
+# final report: extracted timing at SS and FF in func, shift hold, insertion, spread and clock-pin slew
+$(LANE)/8_final.txt: $(LANE)/8_route.odb flow/lane/final.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
+	IN_ODB=$< REPORT=$(LANE)/8_final $(LANE_CORNER_ENV) THREADS=$(BE_THREADS) \
+	  $(BE_OPENROAD) flow/lane/final.tcl 2>&1 | tee $(LANE)/8_final.log
+	cat $@
+
+.PHONY: lane-report
+lane-report: $(LANE)/8_final.txt
