@@ -172,11 +172,25 @@ offset    name      access  reset       cleared by    fields
 0x020     REFS      RO      0           core reset    references in packets taken on ``m_axis``
 0x024     SEQ_ERR   RO      0           core reset    last beats whose sequence number was not the
                                                       expected one
+0x028     ENC_PKT0  RO      0           core reset    packets encoded by lane 0
+0x02C     ENC_PKT1  RO      0           core reset    packets encoded by lane 1
+0x030     ENC_PKT2  RO      0           core reset    packets encoded by lane 2
+0x034     ENC_PKT3  RO      0           core reset    packets encoded by lane 3
+0x038     ENC_RAW   RO      0           core reset    packets encoded raw, all lanes
+0x03C     ENC_REFS  RO      0           core reset    references in encoded packets, all lanes
 ========  ========  ======  ==========  ============  ================================================
 
 Write strobes. In CTRL, ``wstrb[0]`` writes bit 0 and ``wstrb[1]`` writes
 bits 15:8, and the other strobes have no effect. In STEER each strobe writes
 its byte.
+
+Encoding counters. ENC_PKT0 to ENC_PKT3, ENC_RAW and ENC_REFS count a
+packet a few ``clk`` cycles after its lane has finished encoding it.
+ENC_PKTn counts the packets steered to lane ``n``, dropped ones
+excepted. Once every packet has left and STATUS shows no lane busy, the four
+ENC_PKT counters add up to PKT_OUT, ENC_RAW equals RAW and ENC_REFS equals
+REFS. While packets are in the block, the encoding counters can be ahead of
+the egress counters, by how much is free.
 
 STATUS. ``ready`` is high once the index clear after the last core reset has
 ended, and ``s_axis_tready`` can rise only then. ``lane_busy`` is the lanes'

@@ -561,6 +561,13 @@ offset    name      type  fields
 0x01C     RAW       RO    raw packets sent
 0x020     REFS      RO    references sent
 0x024     SEQ_ERR   RO    egress sequence mismatches
+0x028     ENC_PKT0  RO    packets encoded by lane 0 (``evt_packet``)
+0x02C     ENC_PKT1  RO    packets encoded by lane 1
+0x030     ENC_PKT2  RO    packets encoded by lane 2
+0x034     ENC_PKT3  RO    packets encoded by lane 3
+0x038     ENC_RAW   RO    packets encoded raw, all lanes (``evt_raw``)
+0x03C     ENC_REFS  RO    references encoded, all lanes (sum of
+                          ``evt_refs``)
 ========  ========  ====  ===============================================
 
 Counters are 32 bits, wrap, and are cleared by a core reset only. CTRL and

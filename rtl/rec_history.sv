@@ -1,34 +1,47 @@
-// History banks
+// History banks of one pin channel
 
 module rec_history
   import rec_pkg::*;
+#(
+  parameter int PAIR = 0
+)
 (
-  input  logic                                  clk,
-  input  logic                                  core_reset,
-  input  logic                                  test_mode,
-  input  logic                                  scan_en,
+  input  logic                                    clk,
+  input  logic                                    core_reset,
+  input  logic                                    test_mode,
+  input  logic                                    scan_en,
 
   // append, one cycle ahead of its data on the beat bus
-  input  logic                                  append_valid,
-  input  logic [HIST_ROW_W-1:0]                 append_row,
-  input  logic [BEAT_W-1:0]                     append_data,
+  input  logic                                    append_valid,
+  input  logic [HIST_ROW_W-1:0]                   append_row,
+  input  logic [BEAT_W-1:0]                       append_data,
 
-  // granted reads
-  input  logic [HIST_BANKS-1:0]                 read_valid,
-  input  logic [HIST_BANKS-1:0][7:0]            read_address,
+  // granted reads of this pair's banks, with the lane of each
+  input  logic [1:0]                              read_valid,
+  input  logic [1:0][7:0]                         read_address,
+  input  logic [1:0][LANE_W-1:0]                  read_lane,
 
-  output logic [HIST_BANKS-1:0][BEAT_W-1:0]     bank_data
+  // each lane's read data, gathered pair by pair along the row towards the lane
+  input  logic [LANES-1:0][BEAT_W-1:0]            from_west,
+  input  logic [LANES-1:0][BEAT_W-1:0]            from_east,
+  output logic [LANES-1:0][BEAT_W-1:0]            select_data
 );
 
-  logic [HIST_BANKS-1:0]      append_hit;
-  logic [HIST_BANKS-1:0]      bank_ce;
-  logic [HIST_BANKS-1:0]      bank_we;
-  logic [HIST_BANKS-1:0][7:0] bank_address;
+  localparam int BANKS = 2;
+  localparam int FIRST = PAIR * BANKS;
+
+  logic [BANKS-1:0]              append_hit;
+  logic [BANKS-1:0]              bank_ce;
+  logic [BANKS-1:0]              bank_we;
+  logic [BANKS-1:0][7:0]         bank_address;
+  logic [BANKS-1:0][LANES-1:0]   bank_reader;
+  logic [BANKS-1:0][LANES-1:0]   bank_select;
+  logic [BANKS-1:0][BEAT_W-1:0]  bank_data;
 
   // select the bank of the appended row
   always_comb begin
-    for (int b = 0; b < HIST_BANKS; b++) begin
-      append_hit[b] = append_valid & (append_row[2:0] == 3'(b));
+    for (int b = 0; b < BANKS; b++) begin
+      append_hit[b] = append_valid & (append_row[2:0] == 3'(FIRST + b));
     end
   end
 
@@ -42,7 +55,7 @@ module rec_history
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < HIST_BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (append_hit[b] | read_valid[b]) begin
         bank_we[b]      <= append_hit[b];
         bank_address[b] <= append_hit[b] ? append_row[HIST_ROW_W-1:3] : read_address[b];
@@ -50,7 +63,22 @@ module rec_history
     end
   end
 
-  for (genvar b = 0; b < HIST_BANKS; b++) begin : g_bank
+  // follow each read's lane to the cycle of its data
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bank_reader <= '0;
+      bank_select <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int l = 0; l < LANES; l++) begin
+          bank_reader[b][l] <= read_valid[b] & (read_lane[b] == LANE_W'(l));
+        end
+      end
+      bank_select <= bank_reader;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rec_sram_256x256 u_bank (
       .clk       (clk),
       .test_mode (test_mode),
@@ -63,10 +91,25 @@ module rec_history
     );
   end
 
+  // Select for each lane beside the banks and add what the pairs further
+  // from the lane selected. Lanes 0 and 2 face the west half of the row, so
+  // their data moves west, and that of lanes 1 and 3 moves east. A lane reads
+  // at most one bank a cycle, so every select is one hot and each step is an
+  // AND-OR.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      select_data[l] = (l % 2 == 0) ? from_east[l] : from_west[l];
+      for (int b = 0; b < BANKS; b++) begin
+        select_data[l] = select_data[l] | ({BEAT_W{bank_select[b][l]}} & bank_data[b]);
+      end
+    end
+  end
+
   // one access per bank and cycle, none when idle
-  for (genvar b = 0; b < HIST_BANKS; b++) begin : g_check
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (core_reset) !(append_hit[b] & read_valid[b]));
     assert property (@(posedge clk) disable iff (core_reset) ~bank_ce[b] | $past(append_hit[b] | read_valid[b]));
+    assert property (@(posedge clk) disable iff (core_reset) $onehot0(bank_select[b]));
   end
 
 endmodule

@@ -74,6 +74,12 @@ package rec_pkg;
   localparam logic [11:0] REG_RAW     = 12'h01C;
   localparam logic [11:0] REG_REFS    = 12'h020;
   localparam logic [11:0] REG_SEQ_ERR = 12'h024;
+  localparam logic [11:0] REG_ENC_PKT0 = 12'h028;
+  localparam logic [11:0] REG_ENC_PKT1 = 12'h02C;
+  localparam logic [11:0] REG_ENC_PKT2 = 12'h030;
+  localparam logic [11:0] REG_ENC_PKT3 = 12'h034;
+  localparam logic [11:0] REG_ENC_RAW  = 12'h038;
+  localparam logic [11:0] REG_ENC_REFS = 12'h03C;
 
   localparam logic [31:0] ID_VALUE    = 32'h5245_4301;
   localparam logic [31:0] CTRL_RESET  = 32'h0000_0701;

@@ -43,7 +43,12 @@ module rec_regs
   input  logic [31:0]      drops,
   input  logic [31:0]      raw_count,
   input  logic [31:0]      refs_count,
-  input  logic [31:0]      seq_err
+  input  logic [31:0]      seq_err,
+
+  // lane encoding events, straight from the lane output registers
+  input  logic [LANES-1:0] evt_packet,
+  input  logic [LANES-1:0] evt_raw,
+  input  logic [LANES-1:0][REF_COUNT_W-1:0] evt_refs
 );
 
   logic        awready;
@@ -60,6 +65,20 @@ module rec_regs
   logic        compress_en;
   logic [7:0]  anchor_mask;
   logic [31:0] steer_table;
+
+  logic [LANES-1:0]                  packet_seen;
+  logic [LANES-1:0]                  raw_seen;
+  logic [LANES-1:0][REF_COUNT_W-1:0] refs_seen;
+  logic [LANES-1:0]                  raw_lanes;
+  logic [LANES-1:0][REF_COUNT_W-1:0] refs_lanes;
+  logic [2:0]                        raw_sum;
+  logic [9:0]                        refs_sum;
+  logic                              add_valid;
+  logic [LANES-1:0]                  pkt_enable;
+  logic                              sum_enable;
+  logic [LANES-1:0][31:0]            enc_pkt;
+  logic [31:0]                       enc_raw;
+  logic [31:0]                       enc_refs;
 
   assign write_word   = {s_axil_awaddr[11:2], 2'b00};
   assign read_word    = {s_axil_araddr[11:2], 2'b00};
@@ -121,6 +140,12 @@ module rec_regs
       REG_RAW:     read_value = raw_count;
       REG_REFS:    read_value = refs_count;
       REG_SEQ_ERR: read_value = seq_err;
+      REG_ENC_PKT0: read_value = enc_pkt[0];
+      REG_ENC_PKT1: read_value = enc_pkt[1];
+      REG_ENC_PKT2: read_value = enc_pkt[2];
+      REG_ENC_PKT3: read_value = enc_pkt[3];
+      REG_ENC_RAW:  read_value = enc_raw;
+      REG_ENC_REFS: read_value = enc_refs;
       default:     read_value = 32'h0;
     endcase
   end
@@ -166,6 +191,74 @@ module rec_regs
       cfg_compress_en <= compress_en;
       cfg_anchor_mask <= anchor_mask;
       steer           <= steer_table;
+    end
+  end
+
+  // capture the lane events
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      packet_seen <= '0;
+    end else begin
+      packet_seen <= evt_packet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (evt_packet[l]) begin
+        raw_seen[l]  <= evt_raw[l];
+        refs_seen[l] <= evt_refs[l];
+      end
+    end
+  end
+
+  // The core reset is part of each counter's enable, so every counter maps
+  // to one clock gate. A reset over the enable gives one enable per bit.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pkt_enable[l] = core_reset | packet_seen[l];
+    end
+  end
+
+  assign sum_enable = core_reset | add_valid;
+
+  // count packets per lane
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (pkt_enable[l]) begin
+        enc_pkt[l] <= core_reset ? '0 : enc_pkt[l] + 32'd1;
+      end
+    end
+  end
+
+  // sum raw packets and references over the lanes
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      raw_lanes[l]  = packet_seen[l] & raw_seen[l];
+      refs_lanes[l] = packet_seen[l] ? refs_seen[l] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= packet_seen != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_seen != '0) begin
+      raw_sum  <= 3'(raw_lanes[0]) + 3'(raw_lanes[1]) + 3'(raw_lanes[2]) + 3'(raw_lanes[3]);
+      refs_sum <= (10'(refs_lanes[0]) + 10'(refs_lanes[1])) + (10'(refs_lanes[2]) + 10'(refs_lanes[3]));
+    end
+  end
+
+  // accumulate the all-lane counts
+  always_ff @(posedge clk) begin
+    if (sum_enable) begin
+      enc_raw  <= core_reset ? '0 : enc_raw + 32'(raw_sum);
+      enc_refs <= core_reset ? '0 : enc_refs + 32'(refs_sum);
     end
   end
 

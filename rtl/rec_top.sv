@@ -102,7 +102,9 @@ module rec_top
   logic [HIST_ROW_W-1:0]                 append_row;
   logic [HIST_BANKS-1:0]                 read_valid;
   logic [HIST_BANKS-1:0][7:0]            read_address;
-  logic [HIST_BANKS-1:0][BEAT_W-1:0]     bank_data;
+  logic [HIST_BANKS-1:0][LANE_W-1:0]     read_lane;
+  logic [LANES-1:0][BEAT_W-1:0]          read_data;
+  logic [HIST_BANKS/2+1:0][LANES-1:0][BEAT_W-1:0] pair_data;
 
   // CRC and order entries
   logic                                  crc_append;
@@ -130,10 +132,9 @@ module rec_top
   logic [31:0]                           refs_count;
   logic [31:0]                           seq_err;
 
-  // Lane scan outputs, the lanes' events and the upper hash bits have no
-  // consumer at this level.
+  // Lane scan outputs and the upper hash bits have no consumer at this level.
   logic unused;
-  assign unused = ^{lane_scan_out, evt_packet, evt_raw, evt_refs, s_axis_tuser[HASH_W-1:4], scan_in[19:16]};
+  assign unused = ^{lane_scan_out, s_axis_tuser[HASH_W-1:4], scan_in[19:16]};
 
   // tie the scan outputs low until insertion
   assign scan_out = '0;
@@ -195,18 +196,33 @@ module rec_top
     .drops            (drops)
   );
 
-  rec_history u_history (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .append_valid (append_valid),
-    .append_row   (append_row),
-    .append_data  (in_data),
-    .read_valid   (read_valid),
-    .read_address (read_address),
-    .bank_data    (bank_data)
-  );
+  // History banks by pin channel. pair_data[p + 1] is what pair p selected,
+  // and the zero entries at both ends start the lanes' chains.
+  assign pair_data[0]              = '0;
+  assign pair_data[HIST_BANKS/2+1] = '0;
+
+  for (genvar p = 0; p < HIST_BANKS / 2; p++) begin : g_pair
+    rec_history #(.PAIR(p)) u_history (
+      .clk          (clk),
+      .core_reset   (core_reset),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .append_valid (append_valid),
+      .append_row   (append_row),
+      .append_data  (in_data),
+      .read_valid   (read_valid[2*p +: 2]),
+      .read_address (read_address[2*p +: 2]),
+      .read_lane    (read_lane[2*p +: 2]),
+      .from_west    (pair_data[p]),
+      .from_east    (pair_data[p + 2]),
+      .select_data  (pair_data[p + 1])
+    );
+  end
+
+  // lanes 0 and 2 take their data at the west pair, lanes 1 and 3 at the east pair
+  for (genvar l = 0; l < LANES; l++) begin : g_read_data
+    assign read_data[l] = (l % 2 == 0) ? pair_data[1][l] : pair_data[HIST_BANKS/2][l];
+  end
 
   rec_xbar u_xbar (
     .clk             (clk),
@@ -220,7 +236,8 @@ module rec_top
     .append_bank     (append_row[2:0]),
     .read_valid      (read_valid),
     .read_address    (read_address),
-    .bank_data       (bank_data)
+    .read_lane       (read_lane),
+    .read_data       (read_data)
   );
 
   rec_crc u_crc (
@@ -310,7 +327,10 @@ module rec_top
     .drops           (drops),
     .raw_count       (raw_count),
     .refs_count      (refs_count),
-    .seq_err         (seq_err)
+    .seq_err         (seq_err),
+    .evt_packet      (evt_packet),
+    .evt_raw         (evt_raw),
+    .evt_refs        (evt_refs)
   );
 
   // lanes

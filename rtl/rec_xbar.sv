@@ -17,10 +17,11 @@ module rec_xbar
   input  logic                                  append_valid,
   input  logic [2:0]                            append_bank,
 
-  // bank ports
+  // bank ports, and each lane's selected read data
   output logic [HIST_BANKS-1:0]                 read_valid,
   output logic [HIST_BANKS-1:0][7:0]            read_address,
-  input  logic [HIST_BANKS-1:0][BEAT_W-1:0]     bank_data
+  output logic [HIST_BANKS-1:0][LANE_W-1:0]     read_lane,
+  input  logic [LANES-1:0][BEAT_W-1:0]          read_data
 );
 
   localparam int QUEUE_W = 2;
@@ -39,12 +40,10 @@ module rec_xbar
   logic [LANES-1:0][HIST_ROW_W-1:0]  head_row;
   logic [LANES-1:0]                  grant;
   logic [LANE_W-1:0]                 priority_lane;
-  logic [HIST_BANKS-1:0]             bank_taken;
+  logic [LANES-1:0][LANES-1:0]       ahead;
 
   logic [LANES-1:0]                  pin_valid;
-  logic [LANES-1:0][2:0]             pin_bank;
   logic [LANES-1:0]                  access_valid;
-  logic [LANES-1:0][HIST_BANKS-1:0]  access_select;
 
   // capture the lane requests beside each lane
   always_ff @(posedge clk) begin
@@ -72,19 +71,25 @@ module rec_xbar
     end
   end
 
-  // grant in rotating order, after the append has taken its bank
+  // Grant in rotating order, after the append has taken its bank. A lane
+  // loses its bank only to the append or to a lane ahead of it that wants the
+  // same bank, which gives the same grants as taking the lanes one by one in
+  // that order, in two levels of comparison instead of a chain of four.
   always_comb begin
-    bank_taken = '0;
-    grant      = '0;
-    if (append_valid) begin
-      bank_taken[append_bank] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      grant[l] = head_valid[l] & ~(append_valid & (head_row[l][2:0] == append_bank));
+      for (int k = 0; k < LANES; k++) begin
+        if (k != l && ahead[k][l] && head_valid[k] && head_row[k][2:0] == head_row[l][2:0]) begin
+          grant[l] = 1'b0;
+        end
+      end
     end
-    for (int i = 0; i < LANES; i++) begin
-      logic [LANE_W-1:0] l;
-      l = priority_lane + LANE_W'(i);
-      if (head_valid[l] & ~bank_taken[head_row[l][2:0]]) begin
-        grant[l]                        = 1'b1;
-        bank_taken[head_row[l][2:0]]    = 1'b1;
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        ahead[k][l] = LANE_W'(k - int'(priority_lane)) < LANE_W'(l - int'(priority_lane));
       end
     end
   end
@@ -101,10 +106,12 @@ module rec_xbar
   always_comb begin
     read_valid   = '0;
     read_address = '0;
+    read_lane    = '0;
     for (int l = 0; l < LANES; l++) begin
       if (grant[l]) begin
         read_valid[head_row[l][2:0]]   = 1'b1;
         read_address[head_row[l][2:0]] = head_row[l][HIST_ROW_W-1:3];
+        read_lane[head_row[l][2:0]]    = LANE_W'(l);
       end
     end
   end
@@ -165,33 +172,11 @@ module rec_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (grant[l]) begin
-        pin_bank[l] <= head_row[l][2:0];
-      end
-      if (pin_valid[l]) begin
-        for (int b = 0; b < HIST_BANKS; b++) begin
-          access_select[l][b] <= pin_bank[l] == 3'(b);
-        end
-      end
-    end
-  end
-
-  // Select 4:1 in each half of the bank row, then 2:1. The selects are one
-  // hot, so each step is an AND-OR and the last is a plain OR.
+  // register the response beside the lane
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (access_valid[l]) begin
-        logic [BEAT_W-1:0] west;
-        logic [BEAT_W-1:0] east;
-        west = '0;
-        east = '0;
-        for (int b = 0; b < HIST_BANKS / 2; b++) begin
-          west = west | ({BEAT_W{access_select[l][b]}} & bank_data[b]);
-          east = east | ({BEAT_W{access_select[l][b + HIST_BANKS / 2]}} & bank_data[b + HIST_BANKS / 2]);
-        end
-        hist_rsp_data[l] <= west | east;
+        hist_rsp_data[l] <= read_data[l];
       end
     end
   end

@@ -32,6 +32,9 @@ module rec_top_tb;
   localparam logic [11:0] REG_RAW     = 12'h01C;
   localparam logic [11:0] REG_REFS    = 12'h020;
   localparam logic [11:0] REG_SEQ_ERR = 12'h024;
+  localparam logic [11:0] REG_ENC_PKT = 12'h028;
+  localparam logic [11:0] REG_ENC_RAW = 12'h038;
+  localparam logic [11:0] REG_ENC_REFS = 12'h03C;
   localparam logic [31:0] ID_VALUE    = 32'h5245_4301;
   localparam logic [31:0] CTRL_RESET  = 32'h0000_0701;
   localparam logic [31:0] CTRL_FIELDS = 32'h0000_FF01;
@@ -277,6 +280,14 @@ module rec_top_tb;
   int count_repeats;
   int count_repeats_hit;
 
+  // encoding counts since the last core reset
+  int count_lane [LANES];
+  int either_first[$];
+  int either_second[$];
+  int count_enc_raw;
+  int count_enc_refs;
+  int count_enc_known;
+
   // encoder of the specification, on the lane's own index copy
   function automatic void encode(tb_expect e, int lane, logic [7:0] mask);
     int n;
@@ -474,6 +485,8 @@ module rec_top_tb;
   int tx_beat;
   int tx_beats;
   int tx_lane;
+  int tx_either_first;
+  int tx_either_second;
   bit tx_exact;
   bit tx_dropped;
   longint tx_drop_cycle;
@@ -518,6 +531,8 @@ module rec_top_tb;
       tx_lane = lane_old;
     end else if (ambiguous && !cfg_write && lane_old != lane_new) begin
       tx_lane = -1;
+      tx_either_first = lane_old;
+      tx_either_second = lane_new;
       tx_exact = 0;
       lane_model[lane_old] = 0;
       lane_model[lane_new] = 0;
@@ -566,6 +581,14 @@ module rec_top_tb;
     end
     ingress_head += e.beats;
     count_in++;
+
+    // count the lane that encodes it, or both candidates when unknown
+    if (tx_lane >= 0) begin
+      count_lane[tx_lane]++;
+    end else begin
+      either_first.push_back(tx_either_first);
+      either_second.push_back(tx_either_second);
+    end
     if (trace) begin
       $display("trace %0d: packet %0d committed, %0d bytes, start row %0d, lane %0d, exact %0d, %0d references",
                cycle, e.id, n, e.start_row, e.lane, e.exact, e.refs);
@@ -896,6 +919,16 @@ module rec_top_tb;
       count_raw++;
     end
     count_refs += refs;
+
+    // take encoding counts from the encoder where it knows the packet
+    if (e.exact) begin
+      count_enc_raw += (e.refs == 0) ? 1 : 0;
+      count_enc_refs += e.refs;
+      count_enc_known++;
+    end else begin
+      count_enc_raw += raw ? 1 : 0;
+      count_enc_refs += refs;
+    end
 
     // decode against the mirror and compare with the packet sent
     ok = decode(encoded, refs, raw, decoded, why);
@@ -1366,6 +1399,81 @@ module rec_top_tb;
     lite_expect(REG_STATUS, 32'h1, 32'hF1, "STATUS when idle");
     $display("%s: counters in %0d out %0d drops %0d raw %0d refs %0d", phase_name, count_in, count_out,
              count_drops, count_raw, count_refs);
+    check_encoding();
+  endtask
+
+  // Judge the encoding counters only with the block idle, because while
+  // packets are in it they can run ahead of the egress counters.
+  task automatic check_encoding();
+    logic [31:0] encoded [LANES];
+    logic [31:0] raw_read;
+    logic [31:0] refs_read;
+    logic [31:0] out_read;
+    logic [31:0] sum;
+    int low;
+    int high;
+    sum = 32'h0;
+    for (int l = 0; l < LANES; l++) begin
+      lite_read(REG_ENC_PKT + 12'(4 * l), encoded[l]);
+      sum += encoded[l];
+    end
+    lite_read(REG_ENC_RAW, raw_read);
+    lite_read(REG_ENC_REFS, refs_read);
+    lite_read(REG_PKT_OUT, out_read);
+
+    // lanes from STEER and hash[3:0], committed packets only
+    for (int l = 0; l < LANES; l++) begin
+      low = count_lane[l];
+      high = low;
+      foreach (either_first[i]) begin
+        if (either_first[i] == l || either_second[i] == l) begin
+          high++;
+        end
+      end
+      if (encoded[l] < 32'(low) || encoded[l] > 32'(high)) begin
+        error($sformatf("%s: ENC_PKT%0d reads %0d, %0d packets were steered to lane %0d%s", phase_name, l,
+                        encoded[l], low, l, (high > low) ? $sformatf(" and %0d more may have been", high - low) : ""));
+      end
+    end
+    if (sum != out_read || sum != 32'(count_out)) begin
+      error($sformatf("%s: ENC_PKT0 to ENC_PKT3 add up to %0d, PKT_OUT reads %0d, %0d packets left", phase_name,
+                      sum, out_read, count_out));
+    end
+
+    // raw packets and references against the egress and the encoder
+    if (raw_read != 32'(count_raw)) begin
+      error($sformatf("%s: ENC_RAW reads %0d, %0d raw packets left", phase_name, raw_read, count_raw));
+    end
+    if (raw_read != 32'(count_enc_raw)) begin
+      error($sformatf("%s: ENC_RAW reads %0d, the encoder gives %0d", phase_name, raw_read, count_enc_raw));
+    end
+    if (refs_read != 32'(count_refs)) begin
+      error($sformatf("%s: ENC_REFS reads %0d, %0d references left", phase_name, refs_read, count_refs));
+    end
+    if (refs_read != 32'(count_enc_refs)) begin
+      error($sformatf("%s: ENC_REFS reads %0d, the encoder gives %0d", phase_name, refs_read, count_enc_refs));
+    end
+    $display("%s: encoded by lane %0d %0d %0d %0d (%0d of unknown lane), raw %0d, refs %0d, %0d packets known to the encoder",
+             phase_name, encoded[0], encoded[1], encoded[2], encoded[3], either_first.size(), raw_read, refs_read,
+             count_enc_known);
+  endtask
+
+  // every encoding counter at zero
+  task automatic expect_encoding_zero(string when);
+    for (int l = 0; l < LANES; l++) begin
+      lite_expect(REG_ENC_PKT + 12'(4 * l), 32'h0, 32'hFFFF_FFFF, $sformatf("ENC_PKT%0d %s", l, when));
+    end
+    lite_expect(REG_ENC_RAW, 32'h0, 32'hFFFF_FFFF, {"ENC_RAW ", when});
+    lite_expect(REG_ENC_REFS, 32'h0, 32'hFFFF_FFFF, {"ENC_REFS ", when});
+  endtask
+
+  // writes to the encoding counters are ignored
+  task automatic write_encoding(logic [31:0] data);
+    for (int l = 0; l < LANES; l++) begin
+      lite_write(REG_ENC_PKT + 12'(4 * l), data ^ 32'(l));
+    end
+    lite_write(REG_ENC_RAW, data ^ 32'h10);
+    lite_write(REG_ENC_REFS, data ^ 32'h20);
   endtask
 
   // bench state after a core reset
@@ -1387,6 +1495,14 @@ module rec_top_tb;
     count_drops = 0;
     count_raw = 0;
     count_refs = 0;
+    for (int l = 0; l < LANES; l++) begin
+      count_lane[l] = 0;
+    end
+    either_first.delete();
+    either_second.delete();
+    count_enc_raw = 0;
+    count_enc_refs = 0;
+    count_enc_known = 0;
     ctrl_reg = CTRL_RESET;
     steer_reg = STEER_RESET;
     ctrl_prev = CTRL_RESET;
@@ -1580,6 +1696,7 @@ module rec_top_tb;
     $display("FIGURE idle_to_ns %0.1f", $realtime);
     lite_expect(REG_STATUS, 32'h1, 32'hF1, "STATUS");
     lite_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_encoding_zero("with no traffic");
   endtask
 
   // +test=one_lane: traffic to lane 0 only
@@ -1607,6 +1724,11 @@ module rec_top_tb;
     $display("FIGURE one_lane_to_ns %0.1f", $realtime);
     wait_drained(200000);
     check_counters();
+
+    // the register check above holds lanes 1 to 3 at zero
+    if (count_lane[0] != count_in || either_first.size() != 0) begin
+      error($sformatf("one_lane: %0d of %0d packets steered to lane 0", count_lane[0], count_in));
+    end
   endtask
 
   // time a burst offered at one beat a cycle
@@ -1703,6 +1825,9 @@ module rec_top_tb;
     lite_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
     lite_write(REG_PKT_IN, 32'h1234_5678);
     lite_expect(REG_PKT_IN, 32'h0, 32'hFFFF_FFFF, "PKT_IN after a write");
+    expect_encoding_zero("after reset");
+    write_encoding(32'hA5C3_0F81);
+    expect_encoding_zero("after a write");
 
     // byte strobes
     phase_name = "registers strobes";
@@ -1764,6 +1889,11 @@ module rec_top_tb;
              read_edge - write_edge, data);
     lite_expect(REG_STEER, STEER_RESET, 32'hFFFF_FFFF, "STEER after the write with read");
     check_counters();
+
+    // writes to counters that hold packets
+    phase_name = "registers encoding counter writes";
+    write_encoding(32'h0000_0000);
+    check_encoding();
 
     // Offer a one-beat packet every cycle across a STEER write that moves
     // entry 1 from lane 1 to lane 2. Only lane 1 holds the payload, so the
@@ -2086,6 +2216,15 @@ module rec_top_tb;
     if (steer_read != STEER_RESET) begin
       error($sformatf("%s: STEER reads %h after the reset", label, steer_read));
     end
+
+    // Read the encoding counters before the first packet after a core reset
+    // is committed, because no lane can have counted a packet before that.
+    if (core) begin
+      expect_encoding_zero("after the reset");
+      if (count_in != 0) begin
+        error($sformatf("%s: a packet was committed before the encoding counters were read", label));
+      end
+    end
     wait_drained(100000);
     if (!core && count_in < in_before) begin
       error($sformatf("%s: fewer packets committed after the reset than before", label));
@@ -2094,6 +2233,9 @@ module rec_top_tb;
     lite_expect(REG_PKT_OUT, 32'(count_out), 32'hFFFF_FFFF, "PKT_OUT after the reset");
     lite_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the reset");
     lite_expect(REG_STATUS, 32'h1, 32'h1, "STATUS ready after the reset");
+    repeat (40) @(posedge clk);
+    lite_expect(REG_STATUS, 32'h1, 32'hF1, "STATUS when idle after the reset");
+    check_encoding();
     $display("%s: done at cycle %0d, %0d packets since the last core reset", label, cycle, count_in);
   endtask
 
@@ -2196,6 +2338,7 @@ module rec_top_tb;
       error($sformatf("%s: %0d egress beats, the case lists %0d", phase_name, case_beat, case_expect.size()));
     end
     $display("%s: %0d packets, %0d ingress beats, %0d egress beats", phase_name, count, lines, case_beat);
+    check_counters();
   endtask
 
   task automatic test_cases();
@@ -2256,6 +2399,8 @@ module rec_top_tb;
     tx_beat = 0;
     tx_beats = 0;
     tx_lane = 0;
+    tx_either_first = 0;
+    tx_either_second = 0;
     tx_exact = 0;
     tx_dropped = 0;
     tx_drop_cycle = 0;

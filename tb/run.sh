@@ -3,6 +3,11 @@
 #
 # Usage: tb/run.sh [test=NAME ...]   from the repository root; with no argument every run.
 
+# rerun under bash when started with sh
+if [ -z "${BASH_VERSION:-}" ]; then
+  exec bash "$0" "$@"
+fi
+
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
