@@ -11,3 +11,4 @@ top_02,2026-12-25,rec_top,place,-381.2,-27146.3,-13.6,42135,n/a,5638,36962
 top_03,2026-12-25,rec_top,early sign-off (SIGNOFF PARTIAL),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 lane_08,2026-12-25,rec_lane,cts,-4.2,-10.7,-9.9,n/a,n/a,7634.2,49690
 lane_08,2026-12-25,rec_lane,global route (detailed route stopped: DRT-0509),-51.1,-324.3,-11.0,0,n/a,n/a,n/a
+lane_09,2026-12-25,rec_lane,cts,1.0,0.0,-6.3,n/a,n/a,n/a,n/a
