@@ -12,3 +12,6 @@ top_03,2026-12-25,rec_top,early sign-off (SIGNOFF PARTIAL),n/a,n/a,n/a,n/a,n/a,n
 lane_08,2026-12-25,rec_lane,cts,-4.2,-10.7,-9.9,n/a,n/a,7634.2,49690
 lane_08,2026-12-25,rec_lane,global route (detailed route stopped: DRT-0509),-51.1,-324.3,-11.0,0,n/a,n/a,n/a
 lane_09,2026-12-25,rec_lane,cts,1.0,0.0,-6.3,n/a,n/a,n/a,n/a
+top_04,2026-12-25,rec_top,place,-267.2,-46524.5,-19.5,451,n/a,5718,36857
+top_05,2026-12-25,rec_top,place,-270.6,-26730.5,-19.4,42,n/a,5898,38106
+top_06,2026-12-25,rec_top,place,-289.1,-36537.0,-19.4,1,n/a,5790,36517

@@ -73,35 +73,41 @@ scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
 reason = "outside resets, each into a rec_sync in rec_clocks"
 
-# bumps: a 50 um checkerboard from (25, 25), VDD where the column and row indices
+# bumps: a 50 um checkerboard from (25, 25) over the 407.52 x 344.52 um die, VDD where the column and row indices
 # add up to an even number; each bump feeds the two M9 straps of its net under its
 # 16 um pad (VDD straps on 2.5 + 10k um, VSS on 7.5 + 10k um)
 [power]
 sources.VDD = [
-  ["M9", 22.5, 25.0], ["M9", 32.5, 25.0], ["M9", 22.5, 125.0], ["M9", 32.5, 125.0],
-  ["M9", 22.5, 225.0], ["M9", 32.5, 225.0], ["M9", 72.5, 75.0], ["M9", 82.5, 75.0],
-  ["M9", 72.5, 175.0], ["M9", 82.5, 175.0], ["M9", 72.5, 275.0], ["M9", 82.5, 275.0],
-  ["M9", 122.5, 25.0], ["M9", 132.5, 25.0], ["M9", 122.5, 125.0], ["M9", 132.5, 125.0],
-  ["M9", 122.5, 225.0], ["M9", 132.5, 225.0], ["M9", 172.5, 75.0], ["M9", 182.5, 75.0],
-  ["M9", 172.5, 175.0], ["M9", 182.5, 175.0], ["M9", 172.5, 275.0], ["M9", 182.5, 275.0],
-  ["M9", 222.5, 25.0], ["M9", 232.5, 25.0], ["M9", 222.5, 125.0], ["M9", 232.5, 125.0],
-  ["M9", 222.5, 225.0], ["M9", 232.5, 225.0], ["M9", 272.5, 75.0], ["M9", 282.5, 75.0],
-  ["M9", 272.5, 175.0], ["M9", 282.5, 175.0], ["M9", 272.5, 275.0], ["M9", 282.5, 275.0],
-  ["M9", 322.5, 25.0], ["M9", 332.5, 25.0], ["M9", 322.5, 125.0], ["M9", 332.5, 125.0],
-  ["M9", 322.5, 225.0], ["M9", 332.5, 225.0],
+  ["M9", 22.5, 25.0], ["M9", 22.5, 125.0], ["M9", 22.5, 225.0], ["M9", 22.5, 325.0],
+  ["M9", 32.5, 25.0], ["M9", 32.5, 125.0], ["M9", 32.5, 225.0], ["M9", 32.5, 325.0],
+  ["M9", 72.5, 75.0], ["M9", 72.5, 175.0], ["M9", 72.5, 275.0], ["M9", 82.5, 75.0],
+  ["M9", 82.5, 175.0], ["M9", 82.5, 275.0], ["M9", 122.5, 25.0], ["M9", 122.5, 125.0],
+  ["M9", 122.5, 225.0], ["M9", 122.5, 325.0], ["M9", 132.5, 25.0], ["M9", 132.5, 125.0],
+  ["M9", 132.5, 225.0], ["M9", 132.5, 325.0], ["M9", 172.5, 75.0], ["M9", 172.5, 175.0],
+  ["M9", 172.5, 275.0], ["M9", 182.5, 75.0], ["M9", 182.5, 175.0], ["M9", 182.5, 275.0],
+  ["M9", 222.5, 25.0], ["M9", 222.5, 125.0], ["M9", 222.5, 225.0], ["M9", 222.5, 325.0],
+  ["M9", 232.5, 25.0], ["M9", 232.5, 125.0], ["M9", 232.5, 225.0], ["M9", 232.5, 325.0],
+  ["M9", 272.5, 75.0], ["M9", 272.5, 175.0], ["M9", 272.5, 275.0], ["M9", 282.5, 75.0],
+  ["M9", 282.5, 175.0], ["M9", 282.5, 275.0], ["M9", 322.5, 25.0], ["M9", 322.5, 125.0],
+  ["M9", 322.5, 225.0], ["M9", 322.5, 325.0], ["M9", 332.5, 25.0], ["M9", 332.5, 125.0],
+  ["M9", 332.5, 225.0], ["M9", 332.5, 325.0], ["M9", 372.5, 75.0], ["M9", 372.5, 175.0],
+  ["M9", 372.5, 275.0], ["M9", 382.5, 75.0], ["M9", 382.5, 175.0], ["M9", 382.5, 275.0],
 ]
 sources.VSS = [
-  ["M9", 17.5, 75.0], ["M9", 27.5, 75.0], ["M9", 17.5, 175.0], ["M9", 27.5, 175.0],
-  ["M9", 17.5, 275.0], ["M9", 27.5, 275.0], ["M9", 67.5, 25.0], ["M9", 77.5, 25.0],
-  ["M9", 67.5, 125.0], ["M9", 77.5, 125.0], ["M9", 67.5, 225.0], ["M9", 77.5, 225.0],
-  ["M9", 117.5, 75.0], ["M9", 127.5, 75.0], ["M9", 117.5, 175.0], ["M9", 127.5, 175.0],
-  ["M9", 117.5, 275.0], ["M9", 127.5, 275.0], ["M9", 167.5, 25.0], ["M9", 177.5, 25.0],
-  ["M9", 167.5, 125.0], ["M9", 177.5, 125.0], ["M9", 167.5, 225.0], ["M9", 177.5, 225.0],
-  ["M9", 217.5, 75.0], ["M9", 227.5, 75.0], ["M9", 217.5, 175.0], ["M9", 227.5, 175.0],
-  ["M9", 217.5, 275.0], ["M9", 227.5, 275.0], ["M9", 267.5, 25.0], ["M9", 277.5, 25.0],
-  ["M9", 267.5, 125.0], ["M9", 277.5, 125.0], ["M9", 267.5, 225.0], ["M9", 277.5, 225.0],
-  ["M9", 317.5, 75.0], ["M9", 327.5, 75.0], ["M9", 317.5, 175.0], ["M9", 327.5, 175.0],
-  ["M9", 317.5, 275.0], ["M9", 327.5, 275.0],
+  ["M9", 17.5, 75.0], ["M9", 17.5, 175.0], ["M9", 17.5, 275.0], ["M9", 27.5, 75.0],
+  ["M9", 27.5, 175.0], ["M9", 27.5, 275.0], ["M9", 67.5, 25.0], ["M9", 67.5, 125.0],
+  ["M9", 67.5, 225.0], ["M9", 67.5, 325.0], ["M9", 77.5, 25.0], ["M9", 77.5, 125.0],
+  ["M9", 77.5, 225.0], ["M9", 77.5, 325.0], ["M9", 117.5, 75.0], ["M9", 117.5, 175.0],
+  ["M9", 117.5, 275.0], ["M9", 127.5, 75.0], ["M9", 127.5, 175.0], ["M9", 127.5, 275.0],
+  ["M9", 167.5, 25.0], ["M9", 167.5, 125.0], ["M9", 167.5, 225.0], ["M9", 167.5, 325.0],
+  ["M9", 177.5, 25.0], ["M9", 177.5, 125.0], ["M9", 177.5, 225.0], ["M9", 177.5, 325.0],
+  ["M9", 217.5, 75.0], ["M9", 217.5, 175.0], ["M9", 217.5, 275.0], ["M9", 227.5, 75.0],
+  ["M9", 227.5, 175.0], ["M9", 227.5, 275.0], ["M9", 267.5, 25.0], ["M9", 267.5, 125.0],
+  ["M9", 267.5, 225.0], ["M9", 267.5, 325.0], ["M9", 277.5, 25.0], ["M9", 277.5, 125.0],
+  ["M9", 277.5, 225.0], ["M9", 277.5, 325.0], ["M9", 317.5, 75.0], ["M9", 317.5, 175.0],
+  ["M9", 317.5, 275.0], ["M9", 327.5, 75.0], ["M9", 327.5, 175.0], ["M9", 327.5, 275.0],
+  ["M9", 367.5, 25.0], ["M9", 367.5, 125.0], ["M9", 367.5, 225.0], ["M9", 367.5, 325.0],
+  ["M9", 377.5, 25.0], ["M9", 377.5, 125.0], ["M9", 377.5, 225.0], ["M9", 377.5, 325.0],
 ]
 
 [files]

@@ -32,10 +32,16 @@ def index_of(inst):
     return int(numbers[-1]) if numbers else -1
 
 
+def bank_of(inst):
+    """Bank number: two to a pin channel, the west channel first."""
+    pair, bank = re.match(r"g_pair\\?\[(\d+)\\?\]\.u_history/g_bank\\?\[(\d+)\\?\]", inst.getName()).groups()
+    return 2 * int(pair) + int(bank)
+
+
 # find the lanes and the history banks
 lanes = sorted((i for i in block.getInsts() if i.getMaster().getName() == "rec_lane"), key=index_of)
-banks = sorted((i for i in block.getInsts() if i.getMaster().getName() == "fakeram7_256x256"), key=index_of)
-if [index_of(i) for i in lanes] != [0, 1, 2, 3] or [index_of(i) for i in banks] != list(range(8)):
+banks = sorted((i for i in block.getInsts() if i.getMaster().getName() == "fakeram7_256x256"), key=bank_of)
+if [index_of(i) for i in lanes] != [0, 1, 2, 3] or [bank_of(i) for i in banks] != list(range(8)):
     sys.exit("floorplan: expected lanes 0 to 3 and banks 0 to 7, found "
              f"{[i.getName() for i in lanes]} {[i.getName() for i in banks]}")
 for inst in lanes + banks:

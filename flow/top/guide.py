@@ -32,6 +32,19 @@ def loads_and_drivers(net):
     return [iterm.getInst() for iterm in net.getITerms()]
 
 
+def registers_on(net, depth=2):
+    """Registers on a net, seen through inverters and buffers."""
+    found = []
+    for inst in loads_and_drivers(net):
+        if is_register(inst):
+            found.append(inst)
+        elif depth > 0 and inst.getMaster().getName().startswith(("INV", "BUF")):
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None and iterm.getNet() != net:
+                    found += registers_on(iterm.getNet(), depth - 1)
+    return found
+
+
 # find the lanes and the bank row
 lanes = sorted((i for i in block.getInsts() if i.getMaster().getName() == "rec_lane"),
                key=lambda i: int(re.findall(r"\d+", i.getName())[-1]))
@@ -79,12 +92,23 @@ def guide(name, insts, window, target_of):
         width = inst.getMaster().getWidth() / dbu
         best = None
         for row in band:
-            x = free_x(row, tx - width / 2, width, x0, x1)
-            if x is None:
+            if abs(row["y"] - ty) > (best[0] if best else 1e9):
                 continue
-            cost = abs(x + width / 2 - tx) + abs(row["y"] - ty)
-            if best is None or cost < best[0]:
-                best = (cost, row, x)
+            # look right of the target, then back towards the window's start
+            found = [free_x(row, tx - width / 2, width, x0, x1)]
+            start = tx - width / 2 - 1.0
+            while start + width > x0 and (found[0] is None or found[0] > tx + width):
+                x = free_x(row, start, width, x0, x1)
+                if x is not None and x < tx:
+                    found.append(x)
+                    break
+                start -= 1.0
+            for x in found:
+                if x is None:
+                    continue
+                cost = abs(x + width / 2 - tx) + abs(row["y"] - ty)
+                if best is None or cost < best[0]:
+                    best = (cost, row, x)
         if best is None:
             continue
         _, row, x = best
@@ -106,9 +130,8 @@ for lane in lanes:
     for iterm in lane.getITerms():
         if iterm.getMTerm().getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
             continue
-        for inst in loads_and_drivers(iterm.getNet()):
-            if is_register(inst):
-                owner.setdefault(inst, {})[lane.getName()] = iterm
+        for inst in registers_on(iterm.getNet()):
+            owner.setdefault(inst, {})[lane.getName()] = iterm
 for lane in lanes:
     box = lane.getBBox()
     south = box.yMax() / dbu < row_y0
@@ -119,13 +142,50 @@ for lane in lanes:
     guide(f"{lane.getName()} ports", mine, window,
           lambda inst, mine=mine, y=edge_y: (centre(mine[inst].getBBox())[0], y))
 
+# bank pin registers and read selects sit in the pin channel beside their bank
+# Each register array of a history instance holds the same number of bits for each bank,
+# in bank order, and the synthesized names keep the flat bit index. A bank's
+# pins face its pair's channel: east for MY, west for R0.
+arrays = {}
+for inst in block.getInsts():
+    found = re.match(r"(.*u_history)/(bank_\w+)\\?\[(\d+)\\?\]", inst.getName())
+    if found and is_register(inst):
+        arrays.setdefault(found.group(1, 2), []).append((int(found.group(3)), inst))
+for bank in banks:
+    owner_name, number = re.match(r"(.*u_history)/g_bank\\?\[(\d)\\?\]", bank.getName()).groups()
+    share = sum(1 for other in banks if other.getName().startswith(owner_name + "/"))
+    box = bank.getBBox()
+    faces_east = bank.getOrient() == "MY"
+    edge_x = (box.xMax() if faces_east else box.xMin()) / dbu
+    window = (edge_x, row_y0, edge_x + 12.0, row_y1) if faces_east else (edge_x - 12.0, row_y0, edge_x, row_y1)
+    mine = []
+    for (array_owner, _), bits in arrays.items():
+        width = len(bits) // share
+        if array_owner == owner_name:
+            mine += [inst for index, inst in bits if index // width == int(number)]
+    gates = {i for inst in mine for i in loads_and_drivers(inst.findITerm("CLK").getNet())
+             if i.getMaster().getName().startswith("ICG") and i.findITerm("GCLK").getNet() == inst.findITerm("CLK").getNet()}
+    gates |= {i for i in block.getInsts()
+              if i.getName().startswith(f"{owner_name}/g_bank\\[{number}\\].u_bank/") and i.getMaster().getName().startswith("ICG")}
+    pins = {}
+    for inst in mine + sorted(gates, key=lambda i: i.getName()):
+        pins[inst] = centre(box)[1]
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal():
+                for load in [iterm.getNet()] + [t.getNet() for i in loads_and_drivers(iterm.getNet())
+                                                 if i.getMaster().getName().startswith(("INV", "BUF"))
+                                                 for t in i.getITerms() if t.isOutputSignal()]:
+                    for pin in (load.getITerms() if load else []):
+                        if pin.getInst() == bank:
+                            pins[inst] = centre(pin.getBBox())[1]
+    guide(f"{bank.getName()} pins", pins, window, lambda inst, pins=pins, x=edge_x: (x, pins[inst]))
+
 # stream port registers sit in the west column beside their pins
 stream = {}
 for term in block.getBTerms():
     if re.match(r"[sm]_axis_", term.getName()):
-        for inst in loads_and_drivers(term.getNet()):
-            if is_register(inst):
-                stream[inst] = term
+        for inst in registers_on(term.getNet()):
+            stream[inst] = term
 guide("stream ports", stream, (0, 0, 12.0, die_h),
       lambda inst: (0.0, centre(stream[inst].getBPins()[0].getBBox())[1]))
 
@@ -133,9 +193,8 @@ guide("stream ports", stream, (0, 0, 12.0, die_h),
 lite = {}
 for term in block.getBTerms():
     if term.getName().startswith("s_axil_"):
-        for inst in loads_and_drivers(term.getNet()):
-            if is_register(inst):
-                lite[inst] = term
+        for inst in registers_on(term.getNet()):
+            lite[inst] = term
 channel = (lanes[0].getBBox().xMax() / dbu, 0, lanes[1].getBBox().xMin() / dbu, row_y0)
 guide("AXI4-Lite ports", lite, channel,
       lambda inst: (centre(lite[inst].getBPins()[0].getBBox())[0], 0.0))
@@ -147,7 +206,7 @@ for lane in lanes:
               if i.getMaster().getName().startswith("ICG")}
 enables = set()
 for gate in gates:
-    enables |= {i for i in loads_and_drivers(gate.findITerm("ENA").getNet()) if is_register(i)}
+    enables |= set(registers_on(gate.findITerm("ENA").getNet()))
 root = (die_w - 12.0, row_y1, die_w, die_h)
 guide("clock root", gates | enables, root, lambda inst: (die_w - 6.0, die_h))
 

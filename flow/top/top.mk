@@ -22,7 +22,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) PLATFORM_DIR=$(PLATF
 top-lane-abstract: $(TOP_BUILD)/lane/rec_lane.lef
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_pdn.odb
-top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png $(TOP_BUILD)/3_place_congestion.png
 
 # The lane's port list is read from its module header alone, so that the
 # abstract does not wait for the lane's body to elaborate.
@@ -49,6 +49,10 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/top/guide.py flow/top/plac
 
 $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/common/picture.py
 	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(TOP_BUILD)/logs/3_place.png.log
+
+# gcells over capacity after the global route at placement, over the block outlines
+$(TOP_BUILD)/3_place_congestion.png: $(TOP_BUILD)/3_place.png flow/top/congestion.py
+	$(PYTHON) flow/top/congestion.py $(TOP_BUILD)/reports/3_place_congestion.rpt $(TOP_BUILD)/3_place.png.json $@
 
 top-early: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/rec_top.toml --early $(TOP_BUILD)/3_place.odb

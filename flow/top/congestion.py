@@ -1,0 +1,88 @@
+"""Picture of the gcells that a global route left over capacity"""
+
+import json
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# usage bins in percent of each gcell's capacity, lowest first; empty capacity counts as 1,000%
+BINS = [
+    (0, 115, "#fdae61"),
+    (115, 150, "#f46d43"),
+    (150, 1e9, "#a50026"),
+]
+
+
+# A gcell is under 1 um wide, so each is drawn grown by this much to show at the die's scale.
+GROW = 1.0
+
+
+def say(text):
+    print(f"congestion: {text}", flush=True)
+
+
+def read_map(report_file):
+    """Gcells that the global route left over capacity, in um and percent of capacity."""
+    cells = []
+    usage = None
+    with open(report_file) as handle:
+        for line in handle:
+            found = re.search(r"capacity:(\d+) usage:(\d+)", line)
+            if found:
+                capacity, used = (int(value) for value in found.groups())
+                usage = 100.0 * used / capacity if capacity else 1e3
+            found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if found and usage is not None:
+                cells.append(tuple(float(value) for value in found.groups()) + (usage,))
+                usage = None
+    return cells
+
+
+def main(report_file, shapes_file, png_file):
+    cells = read_map(report_file)
+    with open(shapes_file) as handle:
+        shapes = json.load(handle)
+    worst = max((cell[4] for cell in cells), default=0)
+    say(f"{len(cells)} gcells over capacity, worst at {worst:.0f}% of capacity")
+
+    # draw one layer a bin, then the block outlines and the die
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("congestion")
+    layers = []
+    for number, (low, high, colour) in enumerate(BINS):
+        layer = layout.layer(number + 1, 0)
+        layers.append((layer, colour, True))
+        for x0, y0, x1, y1, value in cells:
+            if low <= value < high:
+                top.shapes(layer).insert(db.DBox(x0, y0, x1, y1).enlarged(GROW, GROW))
+    outline = layout.layer(20, 0)
+    layers.append((outline, "#203060", False))
+    for x0, y0, x1, y1 in shapes["sram"] + shapes["die"]:
+        top.shapes(outline).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1),
+                                             db.DPoint(x0, y1), db.DPoint(x0, y0)], 0.6))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.show_layout(layout, False)
+    view.active_cellview_index = index
+    for layer, colour, filled in layers:
+        props = lay.LayerPropertiesNode()
+        info = layout.get_info(layer)
+        props.source = f"{info.layer}/{info.datatype}@1"
+        props.fill_color = int(colour[1:], 16)
+        props.frame_color = int(colour[1:], 16)
+        props.dither_pattern = 0 if filled else 1
+        props.width = 0 if filled else 1
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png_file, 960, 600)
+    say(f"wrote {png_file}")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:4])
