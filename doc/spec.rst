@@ -37,7 +37,8 @@ top        ``rec_clocks``        reset synchronizers, reset registers, the
                                  their enable flops
 top        ``rec_ingress``       front buffer, steering, admission (credits,
                                  lead rule, order room), drop, beat bus, append
-top        ``rec_history``       eight history banks and their pin registers
+top        ``rec_history``       one instance per pin channel: two history banks,
+                                 their pin registers and their read selects
 top        ``rec_xbar``          history read requests, arbitration, responses
 top        ``rec_crc``           segment CRC, stamps and order entries
 top        ``rec_egress``        order table, drain credits, beat FIFO,
@@ -475,8 +476,9 @@ edge  register                     path in the cycle before it
 2     bank pin register            arbitration against the append and the other
       beside the bank              lanes, then the wire along the strip and channel
 3     bank (SRAM clock)            wire from the pin register into the macro
-4     response register in the     218 ps access, 8:1 bank select (4:1 in each half
-      strip beside the lane        of the row, then 2:1), wire to the strip
+4     response register in the     218 ps access, 2:1 select in each pin channel,
+      strip beside the lane        gathered pair by pair along the row towards
+                                   the lane, wire to the strip
 5     lane ``hist_rsp`` input      wire across the strip into the lane edge
 ====  ===========================  ==================================================
 
@@ -891,8 +893,10 @@ horizontal tracks (333 on M2 at 36 nm, 250 on M4 at 48 nm and 187 on M6 at
 64 nm), while the cut between B3 and B4 north of the row needs about 1,190
 signals when each lane has its own ingress, drain and response buses. The
 design therefore shares one beat bus between the lanes and the append, shares
-one drain bus because one lane drains at a time, and selects responses 4:1
-in each half of the row before the wire to the lane. These buses use M6 over
+one drain bus because one lane drains at a time, and selects responses in
+each pin channel, passing each lane's selected data pair by pair along the
+row (lanes 0 and 2 westwards, 1 and 3 eastwards), so that no cut carries
+more than 256 bits for a lane. These buses use M6 over
 the banks, which block only M1 to M4, and the bank grid uses M5 and M7 there
 with M6 only for via landings. Pin escape from the banks uses M5 to M7.
 
