@@ -96,9 +96,14 @@ module rec_ingress
   logic              port_first;
   logic [LANE_W-1:0] port_lane;
   logic              pop;
+  logic              ready_pop;
+  logic              ready_hold;
 
   // admission state
   logic                 admit;
+  logic                 admit_head;
+  logic                 admit_port;
+  logic                 first_ok;
   logic                 discard;
   logic [LANE_W-1:0]    packet_lane;
   logic [LANE_W-1:0]    lane;
@@ -114,10 +119,17 @@ module rec_ingress
   logic                 admit_first;
   logic                 drop_event;
   logic                 commit;
+  logic                 commit_seen;
+  logic                 drop_seen;
 
   // credits
   logic [LANES-1:0][7:0] credit;
   logic [LANES-1:0]      credit_ok;
+  logic [15:0]           hash_ok;
+  logic [LANES-1:0][15:0] hash_lane;
+  logic [LANES-1:0]      port_to_lane;
+  logic [LANES-1:0]      lane_match;
+  logic [LANES-1:0]      spend_pending;
   logic [LANES-1:0]      free_valid_seen;
   logic [LANES-1:0][6:0] free_rows_seen;
   logic [LANES-1:0]      restore;
@@ -126,6 +138,7 @@ module rec_ingress
   // order occupancy
   logic [ORDER_W-1:0] order_count;
   logic [ORDER_W-1:0] order_count_next;
+  logic [ORDER_W-1:0] order_base;
   logic               order_ok;
 
   // lead rule
@@ -274,6 +287,19 @@ module rec_ingress
     end
   end
 
+  // form the ready for either outcome of the admission
+  // Both values come from registers, so pop, which carries the port
+  // register's steering lookup, only selects between them.
+  always_comb begin
+    if (head_valid) begin
+      ready_pop  = ~(port_full & s_axis_tready);
+      ready_hold = ~(port_full | s_axis_tready);
+    end else begin
+      ready_pop  = 1'b1;
+      ready_hold = ~(port_full & s_axis_tready);
+    end
+  end
+
   // take a beat only while the port register and the head entry have room
   // The port register is counted as full whenever s_axis_tready is high,
   // because whether a beat arrived at this edge is known only after it.
@@ -281,7 +307,7 @@ module rec_ingress
     if (core_reset | core_reset_next) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= clear_done & ~(head_valid_next & (port_held_next | s_axis_tready));
+      s_axis_tready <= clear_done & (pop ? ready_pop : ready_hold);
     end
   end
 
@@ -293,11 +319,40 @@ module rec_ingress
   assign beat_index = front.first ? '0 : beat_count;
   assign drop       = (beat_index == COUNT_W'(MAX_BEATS - 1)) & (~front.last | front.keep[LAST_MAX_FILL]);
 
+  // select the credit check of every hash value from the STEER shadow
+  // The 16 checks come from registers alone, so the port register's hash
+  // only drives a 16:1 select of one bit on its way to admission.
   always_comb begin
-    if (discard | ~front.first) begin
-      admit = 1'b1;
-    end else begin
-      admit = clear_done & lead_ok & order_ok & credit_ok[front.lane];
+    for (int h = 0; h < 16; h++) begin
+      hash_ok[h] = credit_ok[steer[2 * h +: 2]];
+    end
+  end
+
+  // decode the lane of every hash value the same way
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int h = 0; h < 16; h++) begin
+        hash_lane[l][h] = steer[2 * h +: 2] == LANE_W'(l);
+      end
+      port_to_lane[l] = hash_lane[l][port_hash];
+    end
+  end
+
+  assign first_ok   = clear_done & lead_ok & order_ok;
+  assign admit_head = discard | ~head.first | (first_ok & credit_ok[head.lane]);
+  assign admit_port = discard | ~port_first | (first_ok & hash_ok[port_hash]);
+  assign admit      = head_valid ? admit_head : admit_port;
+
+  // match the front beat's lane with the port's hash selecting last
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (~front.first) begin
+        lane_match[l] = packet_lane == LANE_W'(l);
+      end else if (head_valid) begin
+        lane_match[l] = head.lane == LANE_W'(l);
+      end else begin
+        lane_match[l] = port_to_lane[l];
+      end
     end
   end
 
@@ -342,10 +397,22 @@ module rec_ingress
   end
 
   // count packets in and drops
+  // Register each event first and count it a cycle later, to keep the
+  // 32-bit increments off the admission path.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      commit_seen <= 1'b0;
+      drop_seen   <= 1'b0;
+    end else begin
+      commit_seen <= commit;
+      drop_seen   <= drop_event;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pkt_in <= '0;
-    end else if (commit) begin
+    end else if (commit_seen) begin
       pkt_in <= pkt_in + 32'd1;
     end
   end
@@ -353,7 +420,7 @@ module rec_ingress
   always_ff @(posedge clk) begin
     if (core_reset) begin
       drops <= '0;
-    end else if (drop_event) begin
+    end else if (drop_seen) begin
       drops <= drops + 32'd1;
     end
   end
@@ -366,7 +433,7 @@ module rec_ingress
     end else begin
       free_valid_seen <= in_free_valid;
       for (int l = 0; l < LANES; l++) begin
-        restore[l] <= drop_event & (lane == LANE_W'(l));
+        restore[l] <= drop_event & lane_match[l];
       end
     end
   end
@@ -378,7 +445,18 @@ module rec_ingress
   // update the staging credits
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      spend[l] = send & ~drop & (lane == LANE_W'(l));
+      spend[l] = send & ~drop & lane_match[l];
+    end
+  end
+
+  // Take each spend from the counter one cycle late, so the counter sees
+  // registers only. The counter is then one row high while a spend is
+  // pending, and the sum below takes it off before the checks.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      spend_pending <= '0;
+    end else begin
+      spend_pending <= spend;
     end
   end
 
@@ -389,21 +467,33 @@ module rec_ingress
     end else begin
       for (int l = 0; l < LANES; l++) begin
         logic [8:0] sum;
-        sum = 9'(credit[l]);
+        sum = 9'(credit[l]) - 9'(spend_pending[l]);
         if (free_valid_seen[l]) begin
           sum = sum + 9'(free_rows_seen[l]);
         end
         if (restore[l]) begin
           sum = sum + 9'(MAX_BEATS - 1);
         end
-        credit[l]    <= 8'(sum - 9'(spend[l]));
+        credit[l]    <= 8'(sum);
         credit_ok[l] <= spend[l] ? (sum >= 9'(MAX_BEATS + 1)) : (sum >= 9'(MAX_BEATS));
       end
     end
   end
 
   // bound the packets between admission and egress
-  assign order_count_next = order_count + ORDER_W'(admit_first) - ORDER_W'(drop_event) - ORDER_W'(retire);
+  // A first beat and a drop never meet in one cycle, so the late admission
+  // only selects among three sums formed from registers.
+  assign order_base = order_count - ORDER_W'(retire);
+
+  always_comb begin
+    if (admit_first) begin
+      order_count_next = order_base + ORDER_W'(1);
+    end else if (drop_event) begin
+      order_count_next = order_base - ORDER_W'(1);
+    end else begin
+      order_count_next = order_base;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -435,7 +525,7 @@ module rec_ingress
       pending_timer <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        if (admit_first & (front.lane == LANE_W'(l))) begin
+        if (admit_first & lane_match[l]) begin
           pending_valid[l] <= 1'b1;
           pending_timer[l] <= 4'(PENDING_CYCLES);
         end else if (pending_timer[l] != '0) begin
@@ -448,7 +538,7 @@ module rec_ingress
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (admit_first & (front.lane == LANE_W'(l)) & ~pending_valid[l]) begin
+      if (admit_first & lane_match[l] & ~pending_valid[l]) begin
         pending_row[l] <= next_row;
       end
     end
@@ -516,7 +606,7 @@ module rec_ingress
       p1_valid <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        p1_valid[l] <= send & (lane == LANE_W'(l));
+        p1_valid[l] <= send & lane_match[l];
       end
     end
   end
