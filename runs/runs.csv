@@ -15,3 +15,5 @@ lane_09,2026-12-25,rec_lane,cts,1.0,0.0,-6.3,n/a,n/a,n/a,n/a
 top_04,2026-12-25,rec_top,place,-267.2,-46524.5,-19.5,451,n/a,5718,36857
 top_05,2026-12-25,rec_top,place,-270.6,-26730.5,-19.4,42,n/a,5898,38106
 top_06,2026-12-25,rec_top,place,-289.1,-36537.0,-19.4,1,n/a,5790,36517
+top_07,2026-12-25,rec_top,place,-161.2,-8664.8,-19.4,2,n/a,n/a,n/a
+lane_10,2026-12-25,rec_lane,detailed route (stopped: DRT-0255 at the output SRAM pins),-15.5,-27.8,-2.1,0,n/a,n/a,50496
