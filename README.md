@@ -19,19 +19,21 @@ south edge, which faces the history in the top.
 
 The design is **not signed off**, and no level has been routed. Both levels
 are synthesized at full size and placed on designed floorplans; the lane
-meets its placed timing goal and has a clock tree, while the top misses its
-placed timing goal by 242 ps in one unit (the ingress steering and credit
-path). The table gives each target against the figure measured so far, with
+meets its placed timing goal, has a clock tree and routes globally without
+overflow, but its detailed routing stops at the pin edge of its output SRAMs.
+The top misses its placed timing goal by 114 ps in one unit (the ingress
+admission path, which is mostly wire). The table gives each target against the figure measured so far, with
 the run that made it; runs are recorded in `runs/` and listed in
-`runs/runs.csv`. Figures come from commit c202ea5 unless the run says
-otherwise.
+`runs/runs.csv`. Each run's record names the commit or the run it started
+from.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock, lane, placed SS func | 943 ps, slack >= -47 ps at placement | +54.3 ps | lane_07 | met at placement |
 | core clock, lane, after clock tree | 943 ps, setup and hold at SS and FF | SS setup +1.0 ps, SS hold +2.4 ps, FF hold -6.3 ps (estimated parasitics) | lane_09 | open until routed |
-| core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -289.1 ps, all in `rec_ingress` | top_06 | open |
-| top global route | no overflow | 1 overflowing gcell | top_06 | open |
+| core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -161.2 ps, all in `rec_ingress` | top_07 | open |
+| top global route | no overflow | 2 gcells over capacity | top_07 | open |
+| lane routing | clean detailed route on M1 to M6 | global route without overflow, -15.5 ps SS after repair; detailed route stopped (DRT-0255 at the output SRAM pins) | lane_10 | open |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 185.8 x 116.1 um, 54.0% planned | lane_03 | met |
 | top channels and strips | at most 12 um | 12 um | top_06 | met |
