@@ -828,11 +828,11 @@ the south edge. At 1.6:1 the width is 162 um.
 =======================  ============  ======  =========  ===========================
 macro                    size (um)     count   halo (um)  place
 =======================  ============  ======  =========  ===========================
-``fakeram7_64x256``      33.25 x 46.8  2       3.0 pin    staging, stacked on the
+``fakeram7_64x256``      33.25 x 46.8  2       6.0 pin    staging, stacked on the
                                                1.5 other  west side, MY (pins east)
-``fakeram7_64x256``      33.25 x 46.8  2       3.0 pin    output, stacked on the east
+``fakeram7_64x256``      33.25 x 46.8  2       6.0 pin    output, stacked on the east
                                                1.5 other  side, R0 (pins west)
-``fakeram_256x64``       16.72 x 42    2       2.5 pin    index, top middle, pin
+``fakeram_256x64``       16.72 x 42    2       4.0 pin    index, top middle, pin
                                                1.5 other  edges facing across 14 um
 =======================  ============  ======  =========  ===========================
 
@@ -840,7 +840,11 @@ At the smallest outline (162 x 101.25 um) the core is about 16,120 um2, the
 keep-outs cover about 8,700 um2, and about 7,400 um2 remain, which at 54% is
 room for about 4,000 um2 of standard cells counted with scan flops (estimate).
 The floorplan script grows the height one row at a time until the synthesized
-cells fit at 54%. The ports are on the south edge on M5: ingress in the west
+cells fit at 54%. The wide keep-out on each pin edge leaves the router room to
+reach the 523 pins of a bank on M4, and every bank's y lies on a 2.16 um grid,
+a common multiple of the 48 nm M4 pitch and the row height, so that each pin
+sits on an M4 track; without both, detailed routing failed at the output banks'
+pins. The ports are on the south edge on M5: ingress in the west
 third, history, clock, reset, configuration and scan in the middle, and drain
 and status in the east third. The lane uses M1 to M6, with signal routing on
 M2 to M6.

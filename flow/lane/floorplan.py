@@ -129,7 +129,7 @@ def layout(height):
                 size_x = master.getWidth() / dbu
                 size_y = master.getHeight() / dbu
                 x = left if left is not None else snap(core[2] - size_x, plan.SITE_WIDTH, core[0])
-                y = snap(top - size_y, plan.ROW_HEIGHT, core[1])
+                y = snap(top - size_y, plan.MACRO_Y_GRID)
                 top = y
                 places.append((role, inst, orient, x, y, size_x, size_y))
         middle = width / 2.0
@@ -143,7 +143,7 @@ def layout(height):
             else:
                 x = snap(middle + plan.INDEX_CHANNEL / 2.0, plan.SITE_WIDTH, core[0])
                 orient = "R0"
-            y = snap(core[3] - size_y, plan.ROW_HEIGHT, core[1])
+            y = snap(core[3] - size_y, plan.MACRO_Y_GRID)
             places.append(("index", inst, orient, x, y, size_x, size_y))
     keepouts = []
     for role, inst, orient, x, y, size_x, size_y in places:

@@ -15,10 +15,17 @@ TAP_DISTANCE = 25.0
 ROW_MIN_WIDTH = 1.08
 
 # macro keep-outs in um: pin edge, then the other edges
+# The pin edges carry a pin on nearly every M4 track (523 on the 64x256 bank, 140 on the 256x64),
+# so the pin keep-out is a band without rows, a few gcells wide, where the router can stagger
+# the vias of adjacent pins. With 3.0 um the detailed router found no path at the output banks.
 HALO = {
-    "fakeram7_64x256": {"pin": 3.0, "other": 1.5},
-    "fakeram_256x64": {"pin": 2.5, "other": 1.5},
+    "fakeram7_64x256": {"pin": 6.0, "other": 1.5},
+    "fakeram_256x64": {"pin": 4.0, "other": 1.5},
 }
+# The banks' M4 pins sit on a 48 nm pitch from the macro origin, so a bank's y must be a multiple of the
+# M4 track pitch from the die origin, or no track passes through its pin centres. 2.16 um is the least
+# common multiple of that pitch and the row height, which keeps the banks on the row grid as well.
+MACRO_Y_GRID = 2.16
 # channel between the pin edges of the two index banks
 INDEX_CHANNEL = 14.0
 

@@ -20,7 +20,9 @@ south edge, which faces the history in the top.
 The design is **not signed off**, and no level has been routed. Both levels
 are synthesized at full size and placed on designed floorplans; the lane
 meets its placed timing goal, has a clock tree and routes globally without
-overflow, but its detailed routing stops at the pin edge of its output SRAMs.
+overflow, but its detailed routing stopped at the pin edge of its output
+SRAMs; the floorplan fix for that has been placed but not yet routed. The
+top's figures were taken on the lane outline before that fix.
 The top misses its placed timing goal by 114 ps in one unit (the ingress
 admission path, which is mostly wire). The table gives each target against the figure measured so far, with
 the run that made it; runs are recorded in `runs/` and listed in
@@ -29,13 +31,13 @@ from.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, lane, placed SS func | 943 ps, slack >= -47 ps at placement | +54.3 ps | lane_07 | met at placement |
+| core clock, lane, placed SS func | 943 ps, slack >= -47 ps at placement | +76.6 ps | lane_11 | met at placement |
 | core clock, lane, after clock tree | 943 ps, setup and hold at SS and FF | SS setup +1.0 ps, SS hold +2.4 ps, FF hold -6.3 ps (estimated parasitics) | lane_09 | open until routed |
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -161.2 ps, all in `rec_ingress` | top_07 | open |
 | top global route | no overflow | 2 gcells over capacity | top_07 | open |
-| lane routing | clean detailed route on M1 to M6 | global route without overflow, -15.5 ps SS after repair; detailed route stopped (DRT-0255 at the output SRAM pins) | lane_10 | open |
+| lane routing | clean detailed route on M1 to M6 | run 10: global route without overflow, -15.5 ps SS after repair, detailed route stopped (DRT-0255 at the output SRAM pins); run 11 widened the pin-edge keep-outs and put the banks on M4 tracks, and was stopped before routing | lane_10, lane_11 | open |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` | met in RTL simulation |
-| lane outline | 1.6:1, 54% starting utilization | 185.8 x 116.1 um, 54.0% planned | lane_03 | met |
+| lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 54% planned | lane_11 | met |
 | top channels and strips | at most 12 um | 12 um | top_06 | met |
 | lane cells | about 24,000 (planned size 48,000, synthesized netlist at most 1.5 times that) | 44,123 synthesized | lane_07 | 84% over the estimate, under the limit |
 | top cells of its own | about 16,000 (planned size 32,000, synthesized netlist at most 1.5 times that) | 32,707 synthesized | synthesis at commit a6175c2 | twice the estimate, under the limit |
