@@ -45,6 +45,9 @@ TOP_SRAM_GATE_CELL := ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 TOP_SRAM_GATE_CLEARANCE := 3.5
 TOP_SRAM_CLOCK_REPEATER := BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
 TOP_HOLD_MARGIN := 5
+# Hold repair may use the kit's delay cells, which the shared dont-use list bars; at FF one
+# gives several times a buffer's delay, so long hold fixes at the lane edges take fewer cells.
+TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Setup repair after the tree and at global route works on the worst fifth of the failing
 # endpoints, which keeps each stage's run time bounded while the placed design still misses.
 TOP_REPAIR_TNS := 20
@@ -53,9 +56,10 @@ TOP_MAX_ROUTING_LAYER := M7
 TOP_CLOCK_MIN_LAYER := M5
 TOP_CTS_SETTINGS = $(TOP_SRAM_CLOCK_LEAD) $(TOP_SRAM_GATE_CELL) $(TOP_SRAM_GATE_CLEARANCE) \
   $(TOP_SRAM_CLOCK_REPEATER) $(TOP_HOLD_MARGIN) $(TOP_REPAIR_TNS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
-  $(TOP_CLOCK_MIN_LAYER) $(DONT_USE)
+  $(TOP_CLOCK_MIN_LAYER) $(DONT_USE) $(TOP_HOLD_CELLS)
 
-# routing
+# routing, pinned at 6 threads so that runs repeat
+TOP_ROUTE_THREADS := 6
 TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_CONGESTION_ITERATIONS := 20
@@ -100,17 +104,26 @@ $(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/6_1_tree.stamp
 	  $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_1_tree.log
 	mv $@.tmp $@
 
-$(TOP_BUILD)/6_cts.stamp: FORCE $(TOP_BUILD)/6_1_tree.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_1_tree.odb flow/top/cts_repair.tcl flow/top/hold.tcl flow/top/corners.tcl flow/lane/sram_clock.tcl \
+# the chains reordered by clock leaf, so that shift steps stay within a leaf
+$(TOP_BUILD)/6_1_restitch.stamp: FORCE $(TOP_BUILD)/6_1_tree.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_1_tree.odb $(TOP_BUILD)/scan_chains.tsv flow/top/restitch.py
+
+$(TOP_BUILD)/6_1_restitch.odb: $(TOP_BUILD)/6_1_restitch.stamp
+	IN_ODB=$(TOP_BUILD)/6_1_tree.odb OUT_ODB=$@.tmp IN_CHAINS=$(TOP_BUILD)/scan_chains.tsv \
+	  OUT_CHAINS=$(TOP_BUILD)/scan_chains_final.tsv $(ORPYTHON) flow/top/restitch.py 2>&1 | tee $(TOP_BUILD)/logs/6_1_restitch.log
+	mv $@.tmp $@
+
+$(TOP_BUILD)/6_cts.stamp: FORCE $(TOP_BUILD)/6_1_restitch.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_1_restitch.odb flow/top/cts_repair.tcl flow/top/hold.tcl flow/top/corners.tcl flow/lane/sram_clock.tcl \
 	  $(TOP_SDC_ALL) $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_CTS_SETTINGS)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
-	IN_ODB=$(TOP_BUILD)/6_1_tree.odb OUT_ODB=$(TOP_BUILD)/6_2_setup.odb.tmp CORNERS="SS FF" HOLD_REPAIR=0 $(TOP_CORNER_ENV) \
+	IN_ODB=$(TOP_BUILD)/6_1_restitch.odb OUT_ODB=$(TOP_BUILD)/6_2_setup.odb.tmp CORNERS="SS FF" HOLD_REPAIR=0 $(TOP_CORNER_ENV) \
 	  SRAM_CLOCK_SCRIPT=flow/lane/sram_clock.tcl SRAM_CLOCK_LEAD=$(TOP_SRAM_CLOCK_LEAD) \
 	  SRAM_GATE_CELL=$(TOP_SRAM_GATE_CELL) SRAM_GATE_CLEARANCE=$(TOP_SRAM_GATE_CLEARANCE) \
 	  SRAM_CLOCK_REPEATER=$(TOP_SRAM_CLOCK_REPEATER) $(OPENROAD) flow/top/cts_repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_cts.log
 	mv $(TOP_BUILD)/6_2_setup.odb.tmp $(TOP_BUILD)/6_2_setup.odb
-	IN_ODB=$(TOP_BUILD)/6_2_setup.odb OUT_ODB=$@.tmp CORNERS=FF $(TOP_CORNER_ENV) \
+	IN_ODB=$(TOP_BUILD)/6_2_setup.odb OUT_ODB=$@.tmp CORNERS=FF HOLD_CELLS="$(TOP_HOLD_CELLS)" $(TOP_CORNER_ENV) \
 	  $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_3_hold.log
 	mv $@.tmp $@
 
@@ -124,7 +137,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	IN_ODB=$(TOP_BUILD)/6_cts.odb OUT_ODB=$@.tmp GRT_ODB=$(TOP_BUILD)/7_grt.odb REPORT=$(TOP_BUILD)/reports/7_route \
 	  CORNERS="SS FF" HOLD_REPAIR=0 $(TOP_CORNER_ENV) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) \
-	  FILL_CELLS="$(TOP_FILL_CELLS)" $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
+	  FILL_CELLS="$(TOP_FILL_CELLS)" openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
 	mv $@.def $(TOP_BUILD)/7_route.def
 	mv $@.tmp $@
 

@@ -6,6 +6,13 @@ source [file dirname [info script]]/corners.tcl
 estimate_parasitics -placement
 report_corners "hold: before"
 
+# free the delay cells for hold repair
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  foreach cell $::env(HOLD_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
+
 # repair hold in func, then in shift with the scan enable high
 # In shift test_mode stays free, because OpenSTA passes no edge through a gate
 # whose SE is held at 1.

@@ -5,6 +5,17 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 set report $::env(REPORT)
 
+# take the tree's non-default rules off the clock nets: with them, a congested global route
+# gives up the rules a few nets at a time, each after a full round of overflow iterations
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rules taken off $ndr_nets nets"
+
 # route globally; M8 and M9 carry only the power grid
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 pin_access
