@@ -60,7 +60,10 @@ TOP_CTS_SETTINGS = $(TOP_SRAM_CLOCK_LEAD) $(TOP_SRAM_GATE_CELL) $(TOP_SRAM_GATE_
 
 # routing, pinned at 6 threads so that runs repeat
 TOP_ROUTE_THREADS := 6
-TOP_ROUTE_ADJUSTMENT := 0.25
+# No capacity is held back in global routing: the top's logic sits in channels between
+# hardened lanes, and a quarter held back on M2 to M7 (the lane's setting) left 134,739
+# gcell overflows after two rounds on run 14's tree, against 5,674 with none.
+TOP_ROUTE_ADJUSTMENT := 0
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_CONGESTION_ITERATIONS := 20
 TOP_FILL_CELLS := $(FILL_CELLS)
