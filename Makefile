@@ -88,7 +88,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-lane signoff-top signoff-checks
 signoff: signoff-lane signoff-top signoff-checks
 
-signoff-lane: lane-route lane-gds lane-abstract lane-report
+signoff-lane: lane-route lane-eco lane-gds lane-abstract lane-report
 	signoff run signoff/rec_lane.toml --out build/signoff/rec_lane -j $(SIGNOFF_JOBS) --record
 
 signoff-top: signoff-lane top-route top-report top-gds top-views

@@ -8,7 +8,7 @@ patience = 4
 [vars]
 lane = "build/rec_lane"
 synth = "build/synth/rec_lane.v"
-final = "8_route"
+final = "8_eco"
 
 [[mode]]
 name = "func"

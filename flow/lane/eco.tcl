@@ -52,6 +52,38 @@ unset_case_analysis $test_inputs
 repair_design
 set_case_analysis 0 $test_inputs
 
+# upsize the clock buffers whose register clock pins are slowest at SS, since the
+# clock-pin slew limit applies at TT and the slow corner ranks the same pins
+set upsized 0
+set sizes $::env(ECO_CLOCK_UPSIZE)
+set drivers {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  set slew [get_property $pin slew_max]
+  if {$slew < $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+      dict set drivers $name [list $cell $slew]
+    }
+  }
+}
+dict for {name entry} $drivers {
+  lassign $entry cell slew
+  set master [get_property $cell ref_name]
+  set index [lsearch -exact $sizes $master]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    puts "eco: clock driver $name ($master) at $slew ps has no larger size in the list"
+    continue
+  }
+  replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+  incr upsized
+  puts "eco: clock driver $name $master to [lindex $sizes [expr {$index + 1}]], clock pin slew $slew ps at SS"
+}
+puts "eco: $upsized clock drivers upsized"
+
 # repair setup, then hold in func and in shift, keeping the port buffers
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -62,16 +94,27 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 $test_inputs
 
-# legalize only the new and resized cells
+# legalize only the new and resized cells, with a site of padding on each side, so that no
+# new cell abuts a routed one and changes the access to the routed cell's pins (DRT-1231)
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+  } elseif {![[$inst getMaster] isFiller]} {
+    lappend changed $inst
   }
 }
+puts "eco: [llength $changed] new or resized cells"
+foreach inst $changed {
+  dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -93,23 +136,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Take the wires off the neighbours of every pin on those nets too, because
-# their wires can leave a rerouted pin with no access point (DRT-1231).
+# Take the wires off the nets of cells beside every new or resized cell too, within a
+# reach, because a routed wire there can leave a new pin with no access point.
 set dbu [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $dbu}]
 set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * $dbu)}]
-set grid {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend grid "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
-}
 set neighbours {}
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
+if {$reach > 0} {
+  set bucket [expr {5 * $dbu}]
+  set grid {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend grid "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
     set x1 [expr {[$box xMax] + $reach}]
@@ -148,14 +191,8 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
-# route the touched nets
+# route the touched nets globally and keep the database; detailed routing follows in
+# eco_route.tcl, a session a round
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# write the database and DEF before any extraction
 report_corners "eco: after, estimated on the rerouted nets"
 write_db $::env(OUT_ODB)
-write_def [file rootname $::env(OUT_ODB)].def

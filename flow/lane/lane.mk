@@ -80,12 +80,15 @@ $(LANE)/5_place.odb: $(LANE)/5_place.stamp
 $(LANE)/5_place.png: $(LANE)/5_place.odb flow/common/picture.py
 	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(LANE)/5_place.png.log
 
+# the lane's final database: the routed lane after its timing and electrical ECO
+LANE_FINAL := 8_eco
+
 # abstract for the top: LEF, and Liberty at SS and at FF, each in a session of its own
-# (written from the routed database, with extracted parasitics)
-$(LANE)/rec_lane.lef: $(LANE)/8_route.odb flow/lane/abstract.tcl
+# (written from the final database, with extracted parasitics)
+$(LANE)/rec_lane.lef: $(LANE)/$(LANE_FINAL).odb flow/lane/abstract.tcl
 	IN_ODB=$< OUT=$@ VIEW=lef $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_lef.log
 
-$(LANE)/rec_lane_%.lib: $(LANE)/8_route.odb flow/lane/abstract.tcl $(LANE_SDC_ALL) | libs
+$(LANE)/rec_lane_%.lib: $(LANE)/$(LANE_FINAL).odb flow/lane/abstract.tcl $(LANE_SDC_ALL) | libs
 	IN_ODB=$< OUT=$@ VIEW=lib ROUTED=1 CORNER=$* CORNER_LIBS="$($*_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SDC_FUNC=$(LANE_SDC_FUNC) \
 	  $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_$*.log
 
@@ -207,39 +210,73 @@ $(LANE)/8_route.odb: $(LANE)/8_route.stamp
 	mv $@.def $(LANE)/8_route.def
 	mv $@.tmp $@
 
-# stage 8b: timing ECO on the routed lane, with the sign-off command's parasitics of the
-# routed database (make lane-spef writes them; the stage reads them as files). It is not
-# in the sign-off chain yet, because its detailed route stops at DRT-1231.
+# stage 8b: timing and electrical ECO on the routed lane, with the sign-off command's
+# parasitics of the routed database (make lane-spef writes them). eco.tcl repairs and
+# routes globally (8_eco_grt.odb); eco_route.tcl routes in detail, one round a session,
+# and a round that stops at DRT-1231 names a net whose wires the next round removes as well.
 ECO_SPEF_DIR ?= build/signoff/rec_lane_spef/parasitics
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
 ECO_PORT_BUFFER := BUFx4_ASAP7_75t_$(PRIMARY_TAG)
-ECO_NEIGHBOUR_REACH := 0.5
-$(LANE)/8_eco.odb: $(LANE)/8_route.odb flow/lane/eco.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
+# clock buffers whose register clock pins reach this slew at SS (ps) take the next size
+ECO_CLOCK_SLEW := 57
+ECO_CLOCK_UPSIZE := BUFx12f_ASAP7_75t_$(PRIMARY_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_TAG) BUFx24_ASAP7_75t_$(PRIMARY_TAG)
+ECO_PADDING := 1
+ECO_NEIGHBOUR_REACH := 0
+ECO_ROUTE_ROUNDS := 8
+# Routing only the touched nets stopped at DRT-1231 on scan flops' SE and SI pins of
+# untouched nets in every round (runs/lane_eco.rst), so every signal wire is routed anew
+# along the kept global route; the clock nets keep their wires.
+ECO_REROUTE_ALL := 1
+LANE_ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_BUFFER) $(ECO_CLOCK_SLEW) "$(ECO_CLOCK_UPSIZE)" \
+  $(ECO_PADDING) $(ECO_NEIGHBOUR_REACH) "$(FILL_CELLS)"
+
+$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef &: $(LANE)/8_route.odb
+	signoff run signoff/rec_lane.toml --only parasitics -D final=8_route --out $(patsubst %/,%,$(dir $(ECO_SPEF_DIR)))
 	@test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef || { echo "eco: no parasitics in $(ECO_SPEF_DIR)"; exit 1; }
-	IN_ODB=$< OUT_ODB=$@.tmp SPEF_DIR=$(ECO_SPEF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_NEIGHBOUR_REACH=$(ECO_NEIGHBOUR_REACH) \
-	  FILL_CELLS="$(FILL_CELLS)" THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) $(BE_OPENROAD) flow/lane/eco.tcl 2>&1 | tee $(LANE)/8_eco.log
+
+$(LANE)/8_eco.stamp: FORCE $(LANE)/8_route.odb $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
+	@$(STAMP) $@ $(LANE)/8_route.odb $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
+	  flow/lane/corners.tcl $(LANE_SDC_ALL) -- $(LANE_ECO_SETTINGS)
+
+$(LANE)/8_eco_grt.odb: $(LANE)/8_eco.stamp | libs
+	IN_ODB=$(LANE)/8_route.odb OUT_ODB=$@.tmp SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_UPSIZE="$(ECO_CLOCK_UPSIZE)" ECO_PADDING=$(ECO_PADDING) \
+	  ECO_NEIGHBOUR_REACH=$(ECO_NEIGHBOUR_REACH) THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) \
+	  $(BE_OPENROAD) flow/lane/eco.tcl 2>&1 | tee $(LANE)/8_eco.log
+	mv $@.tmp $@
+
+$(LANE)/8_eco.odb: $(LANE)/8_eco_grt.odb flow/lane/eco_route.tcl
+	rm -f $(LANE)/8_eco_nets.txt
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  IN_ODB=$(LANE)/8_eco_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(LANE)/8_eco_nets.txt ROUND=$$round \
+	    ROUND_LOG=$(LANE)/8_eco_route_$$round.drt.log ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) FILL_CELLS="$(FILL_CELLS)" \
+	    THREADS=$(BE_THREADS) $(BE_OPENROAD) flow/lane/eco_route.tcl > $(LANE)/8_eco_route_$$round.log 2>&1; status=$$?; \
+	  tail -n 5 $(LANE)/8_eco_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then echo "eco: detailed routing round $$round failed"; exit 1; fi; \
+	done; test -f $@.tmp || { echo "eco: no clean round in $(ECO_ROUTE_ROUNDS)"; exit 1; }
 	mv $@.def $(LANE)/8_eco.def
 	mv $@.tmp $@
 
 .PHONY: lane-eco lane-spef
-lane-eco: $(LANE)/8_eco.odb
+lane-eco: $(LANE)/8_eco.odb $(LANE)/8_eco.png
 
-lane-spef: $(LANE)/8_route.odb
-	signoff run signoff/rec_lane.toml --only parasitics -D final=8_route --out $(dir $(ECO_SPEF_DIR))
+lane-spef: $(ECO_SPEF_DIR)/SS.spef
 
 # stage 9: GDS from the routed DEF, with the kit's cell layouts; the SRAMs have none and stay black boxes
 LANE_CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 
-$(LANE)/rec_lane.gds: $(LANE)/8_route.odb flow/lane/gds.py
-	IN_DEF=$(LANE)/8_route.def OUT_GDS=$@.tmp TOP=rec_lane TECH_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(LANE)/rec_lane.gds: $(LANE)/$(LANE_FINAL).odb flow/lane/gds.py
+	IN_DEF=$(LANE)/$(LANE_FINAL).def OUT_GDS=$@.tmp TOP=rec_lane TECH_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  LEFS="$(LANE_LEFS)" CELL_GDS="$(LANE_CELL_GDS)" ALLOW_EMPTY="fakeram.*" \
 	  $(PYTHON) flow/lane/gds.py 2>&1 | tee $(LANE)/9_gds.log
 	mv $@.tmp $@
 
 # routed layout picture
-$(LANE)/8_route.png: $(LANE)/8_route.odb flow/common/picture.py
-	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(LANE)/8_route.png.log
+$(LANE)/%.png: $(LANE)/%.odb flow/common/picture.py
+	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $@.log
 
 .PHONY: lane-stitch lane-cts lane-route lane-gds
 lane-stitch: $(LANE)/6_stitch.odb
@@ -248,7 +285,7 @@ lane-route: $(LANE)/8_route.odb $(LANE)/8_route.png
 lane-gds: $(LANE)/rec_lane.gds
 
 # final report: extracted timing at SS and FF in func, shift hold, insertion, spread and clock-pin slew
-$(LANE)/8_final.txt: $(LANE)/8_route.odb flow/lane/final.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
+$(LANE)/8_final.txt: $(LANE)/$(LANE_FINAL).odb flow/lane/final.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
 	IN_ODB=$< REPORT=$(LANE)/8_final $(LANE_CORNER_ENV) THREADS=$(BE_THREADS) \
 	  $(BE_OPENROAD) flow/lane/final.tcl 2>&1 | tee $(LANE)/8_final.log
 	cat $@
