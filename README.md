@@ -11,47 +11,51 @@ registers. The design targets ASAP7 at 1.06 GHz (943 ps) at the SS corner.
 
 ![routed lane partition](runs/lane_route.png)
 
-The picture is the routed lane (run lane_13b): staging SRAMs on the west side, output SRAMs on
-the east side, the two index SRAMs in the upper middle, and every port on the
-south edge, which faces the history in the top. The placed top is in
-`runs/rec_top_place.png` (run top_11).
+The picture is the lane after its routed ECO (lane ECO attempt 5, `8_eco.odb`):
+staging SRAMs on the west side, output SRAMs on the east side, the two index
+SRAMs in the upper middle, and every port on the south edge, which faces the
+history in the top. The placed top is in `runs/rec_top_place.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on designed floorplans with their scan flops, within the placed
-timing goal, and CI (`make -j4 ci`) passed from a clean clone at commit
-28586a4 in 17 min 17 s (and before at 6259fa3). The lane is routed with no detailed-route violation
-and has its GDS (run lane_13b). Its first full sign-off run
-(`runs/signoff_lane_01.rst`) passes 23 checks, DRC, LVS, equivalence,
-routing, IR (0.472%) and power among them, and fails slack (-15.9 ps setup on
-16 endpoints, -8.7 ps hold on 14), electrical (scan-enable slew, three
-unbuffered ports), clocks (60.5 ps clock-pin slew on 2 pins) and gatesim. The
-gatesim miss came from RTL assertions that a random start could arm; after
-that fix a gate-level rerun passes all 24 items. A timing ECO on the routed
-lane (`make lane-eco`) reproduces sign-off's slack but its detailed route
-stopped at DRT-1231 three times (`runs/lane_eco.rst`), so the slack,
-electrical and clocks misses stand. The top has its clock tree and hold repair (run top_13), but its global
-route did not converge in 3 h 40 min and was stopped, so it has no GDS and
-no full sign-off run. The table gives each target against the figure measured so
-far, with the run that made it; runs are recorded in `runs/` and listed in
-`runs/runs.csv`. Each run's record names the commit or the run it started
-from.
+and placed on designed floorplans with their scan flops within the placed
+timing goal. The lane is routed, repaired by a scripted ECO on the routed
+database (`make lane-eco`, `runs/lane_eco.rst`) and routed again clean; its
+second full sign-off run (`runs/signoff_lane_02.rst`) meets setup and hold in
+both modes at every corner and passes 24 checks, among them DRC, LVS,
+equivalence, routing, IR, power, bench, gatesim and mutants. It fails
+electrical (slew 1.8 ps over the limit at SS on two rerouted nets) and clocks
+(65.0 ps clock-pin slew at TT on one leaf, against 60 ps). The top was placed
+and given its tree again on the routed lane's views (run top_14,
+`runs/top_14.rst`): the scan chains are now reordered by clock leaf after the
+tree and hold repair may use delay cells, which took the hold buffers from
+11,243 to 2,433, and the global route no longer holds back a quarter of the
+tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route had not been reached when this was written.
+CI (`make -j4 ci`) passed from a clean clone at commit 28586a4 in 17 min 17 s
+(and before at 6259fa3). The table gives each target against the figure
+measured so far, with the run that made it; runs are recorded in `runs/` and
+listed in `runs/runs.csv`. Each run's record names the commit or the run it
+started from.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock, lane, placed SS func | 943 ps, slack >= -47 ps at placement | +68.7 ps | lane_13 (commit a1e6d93) | met at placement |
-| lane global route | no overflow | 0 gcells over capacity; -21.4 ps SS after repair | lane_13 | met for overflow |
-| lane detailed route | clean on M1 to M6 | 0 violations, filled, GDS written | lane_13b | met |
-| lane, extracted, sign-off | setup and hold met in both modes at SS and FF | SS func setup -15.9 ps (16 endpoints), FF hold -8.7 ps (14 endpoints, func and shift); slew up to 445 ps on scan-enable pins against 320 ps; 3 ports unbuffered | lane sign-off run 01 | open, ECO stopped at DRT-1231 |
-| lane gate-level runs | bench passes on the synthesized and final netlists from random and all-ones starts | 24 of 24 after the assertion fix | `signoff run --only gatesim` after lane sign-off run 01 | met |
-| lane DRC, LVS, equivalence, routing | clean | all pass | lane sign-off run 01 | met |
-| lane static IR at full load (sign-off) | <= 0.5% | 0.472% (2.97 mV) at 25.05 mW | lane sign-off run 01 | met |
-| lane clock latency and skew (sign-off) | <= 595 ps, <= 100 ps | 316 ps, 62.6 ps | lane sign-off run 01 | met at the lane |
-| core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement, with scan flops | -3.8 ps with 8,777 scan flops | top_13 (commit e81e290) | met at placement |
-| top global route at placement | no overflow | 3 gcells over capacity, worst 112% | top_13 | open |
-| insertion on clk, top counted flat | <= 595 ps | 748.5 ps mean and 772.4 ps latest at the top's registers, lane registers up to 752.8 ps, at SS with estimated parasitics | top_13 clock tree (`runs/top_13_cts.rst`) | open |
-| top routing | clean on M1 to M7 | global route stopped after 79 overflow iterations in 3 h 40 min, no detailed route | top_13 (`runs/top_13_cts.rst`) | open |
+| lane detailed route | clean on M1 to M6 | 0 violations, filled, GDS written, after the ECO's full reroute | lane ECO attempt 5 (commit 539c8aa) | met |
+| lane, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | SS setup +9.3 ps, FF hold +3.2 ps | lane sign-off run 02 | met |
+| lane electrical (sign-off) | slew, capacitance and fanout within limits, a buffer at each port | slew 321.8 ps at SS, 336.5 ps at FF against 320 ps on 26 pins of two nets; ports buffered | lane sign-off run 02 | open, in `signoff/pending` |
+| clock pin slew at TT (lane sign-off) | <= 60 ps | 65.0 ps on 11 of 10,183 pins, one leaf | lane sign-off run 02 | open, in `signoff/pending` |
+| lane gate-level runs | bench passes on the synthesized and final netlists | 24 of 24 | lane sign-off run 02 | met |
+| lane DRC, LVS, equivalence, routing | clean | all pass | lane sign-off run 02 | met |
+| lane static IR at full load (sign-off) | <= 0.5% | VDD 0.429%, VSS 0.471% at 25.06 mW | lane sign-off run 02 | met |
+| lane clock insertion and skew (own check, extracted) | <= 595 ps, <= 100 ps | SS 384.9 ps, 69.3 ps; FF 239.8 ps, 52.6 ps | `make impl-clock-lane` on `8_eco.odb` | met |
+| lane port-register skew (sign-off) | within 5% of the period of the mean | 41.3 ps at SS against 47.15 ps | lane sign-off run 02 | met |
+| core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement, with scan flops | -1.9 ps with 8,777 scan flops | top_14 | met at placement |
+| top global route at placement | no overflow | 57 gcells over capacity, worst 112%, over the middle bank pair | top_14 | open |
+| insertion on clk, top counted flat | <= 595 ps | 660.8 ps mean at the top's registers at SS, lane registers up to 683.7 ps (estimated parasitics) | top_14 clock tree | open, in `signoff/pending` |
+| skew over the top's registers | <= 100 ps | 58.5 ps at SS (622.5 to 681.0 ps) | top_14 clock tree | met with estimated parasitics |
+| top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
+| top routing | clean on M1 to M7 | global route 881 gcells over capacity, 0.4% of demand; SS setup -101.4 ps after repair at global route; no detailed route yet | top_14 (`runs/top_14.rst`) | open |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
@@ -59,17 +63,13 @@ from.
 | top cells of its own | about 16,000 (planned size 32,000, synthesized netlist at most 1.5 times that) | 33,036 synthesized | synthesis at commit 7378b4c | twice the estimate, under the limit |
 | flops behind clock gates | >= 90% | lane 93.7%, top 91.4% | synthesis at 7378b4c | met at synthesis |
 | SLVT share of cells | <= 32% | lane 16.4%, top 21.2%, all 17.1% | `make impl-vt` on the run 12 lane at global route and the top_09 placement | met before routing |
-| insertion, skew | <= 595 ps (714 on lite_clk), <= 100 ps | lane alone: 407.8 ps SS, 62.1 ps skew (global-route estimate); top: no tree | `make impl-clock-lane` on run 12 | open |
-| clock pin slew at TT | <= 60 ps | lane alone: up to 104.7 ps at the SRAM clock repeaters on the `clk` port net (port driven by a BUFx4) | `make impl-clock-lane` on run 12 | open |
-| SRAM clock lead at FF | >= 60 ps | 17 to 64 ps on the lane's SRAMs | lane_13 | open, in `signoff/pending` |
+| SRAM clock lead at FF | >= 60 ps | lane 17 to 64 ps; top banks 71 to 88 ps (run 13) | lane_13, top_13 | open on the lane, in `signoff/pending` |
 | idle and one-lane power | <= 15% and <= 40% of full load | 15.5% and 39.3% on the lane after its clock tree with the synthesized top | `make power` (see `runs/power_failing_inputs.rst`) | open, not yet on final netlists |
 | SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs on gate-level netlists | `make power` | met on pre-final netlists |
-| static IR drop | 1.9% top, 0.5% lane | lane 1.07% (fed at the top's M7 crossings); top grid fixed in commit 7378b4c and not yet measured again | `make impl-ir` | open |
-| scan chains | flush without mismatch | lane: 4 chains, 10,183 flops, no mismatch | `make scan-flush-lane` on run 11 | met on the lane, top open |
-| control outputs after reset | none unknown | lane `out_last` and top `m_axis_tlast` were unknown; both reset since commit a1e6d93 | `make fourstate-lane` | fixed, to be rerun on final netlists |
+| static IR drop (own check) | 1.9% top, 0.5% lane | lane 1.07% (fed at the top's M7 crossings, run 12); top 18.5% at an activity of 0.2 on the top_13 placement, not diagnosed | `make impl-ir` | open, in `signoff/pending` |
+| scan chains | flush without mismatch | lane: 4 chains, 10,183 flops, no mismatch on the final `8_eco.odb` | `make scan-flush-lane` | met on the lane, top open |
+| control outputs after reset | none unknown | lane: 8 control outputs, none unknown over 400 cycles on `8_eco.odb` | `make fourstate-lane` | met on the lane, top open |
 | coverage | >= 90% of lines and branches | 100% and 100% on both levels, two argued exclusions | `make coverage` at commit 1fc51e1 | met, in CI |
-| setup and hold, both modes, SS and FF, extracted | met | not run | | open |
-| DRC, LVS | no class beyond a stock block's | not run | | open |
 
 Every timing figure that passes through an SRAM rests on the kit's typical
 SRAM view and is an estimate.
@@ -78,7 +78,10 @@ Known weaknesses, found by reasoning and not yet run: the lane's own RTL
 assertions are still held off by `rst_n` alone, so a top-level gate-level run
 that simulates the lane RTL from a random start could fire them as the top's
 did; the project's own lane final report (`make lane-report`) differs from
-sign-off's slack by up to 140 ps and is not used for any figure here.
+sign-off's slack by up to 140 ps and is not used for any figure here; the
+ECO's clock-buffer upsizing (BUFx16f to BUFx24) did not lower the clock-pin
+slew on the evt_packet leaf, whose slew is set by its wire, so that miss needs
+a split leaf rather than a larger buffer.
 
 The cell counts are far above the plan's estimates with `LANE_BYTES` at 8.
 Setting it to 6 or 7 would cut the lane's examining logic but give 203 or
