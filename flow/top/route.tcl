@@ -48,10 +48,18 @@ if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
   set_case_analysis 0 $test_inputs
 }
 
-# legalize the new cells and route their nets
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+# legalize the new cells and route their nets; with GRT_AFTER_REPAIR = full the whole
+# design is routed globally again, because on run 14 the incremental update of the nets
+# that legalization had moved ran over 75 minutes in maze routing
+if {[info exists ::env(GRT_AFTER_REPAIR)] && $::env(GRT_AFTER_REPAIR) eq "full"} {
+  detailed_placement
+  global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $report.congestion_repair.rpt
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+}
 global_connect
 estimate_parasitics -global_routing
 report_corners "route: repaired at global route"

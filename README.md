@@ -55,7 +55,7 @@ started from.
 | insertion on clk, top counted flat | <= 595 ps | 660.8 ps mean at the top's registers at SS, lane registers up to 683.7 ps (estimated parasitics) | top_14 clock tree | open, in `signoff/pending` |
 | skew over the top's registers | <= 100 ps | 58.5 ps at SS (622.5 to 681.0 ps) | top_14 clock tree | met with estimated parasitics |
 | top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
-| top routing | clean on M1 to M7 | global route 881 gcells over capacity, 0.4% of demand; SS setup -101.4 ps after repair at global route; no detailed route yet | top_14 (`runs/top_14.rst`) | open |
+| top routing | clean on M1 to M7 | global route 881 gcells over capacity (0.04% of the demand); SS setup -101.4 ps after repair at global route; no detailed route yet | top_14 (`runs/top_14.rst`) | open |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
