@@ -27,3 +27,9 @@ top_13,2026-12-25,rec_top,place (scan flops; port guides by data pins; tie cells
 lane_13,2026-12-25,rec_lane,detailed route (0 violations; lost at filler placement: DPL-0050),-21.4,-232.5,2.1,0,0,n/a,n/a
 lane_13b,2026-12-25,rec_lane,detailed route and GDS (resumed from the global route),-26.9,-163.0,-3.5,0,0,n/a,n/a
 top_13r,2026-12-25,rec_top,global route after the tree (stopped after 79 overflow iterations in 3 h 40 min),-50.6,-191.1,2.2,n/a,n/a,n/a,n/a
+top_14,2026-12-25,rec_top,place (routed lane views; one tie cell a load),-1.9,-1.9,-8.6,57,n/a,n/a,n/a
+top_14,2026-12-25,rec_top,cts (chains reordered by leaf; delay cells for hold),-1.4,-2.8,4.4,n/a,n/a,n/a,n/a
+top_14,2026-12-25,rec_top,global route with 0.25 adjustment (stopped: 721713 gcells over),-2912.0,-2113132.3,-511.4,721713,n/a,n/a,n/a
+top_14,2026-12-25,rec_top,global route without adjustment,-632.1,-43522.1,-121.0,881,n/a,n/a,n/a
+lane_eco_4,2026-12-25,rec_lane,ECO detailed route of the touched nets (stopped: DRT-1231 in three rounds),6.8,0.0,5.0,n/a,n/a,n/a,n/a
+lane_eco_5,2026-12-25,rec_lane,ECO with every signal net routed anew (0 violations),9.3,0.0,3.2,0,0,7653.67,n/a
