@@ -1,71 +1,75 @@
 # rec_top routing
 
-read_db $::env(IN_ODB)
+# With RESUME = 1 the stage starts again from its globally routed database.
+set resume [expr {[info exists ::env(RESUME)] && $::env(RESUME)}]
+read_db [expr {$resume ? $::env(GRT_ODB) : $::env(IN_ODB)}]
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 set report $::env(REPORT)
 
-# take the tree's non-default rules off the clock nets: with them, a congested global route
-# gives up the rules a few nets at a time, each after a full round of overflow iterations
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
+if {!$resume} {
+  # take the tree's non-default rules off the clock nets: with them, a congested global route
+  # gives up the rules a few nets at a time, each after a full round of overflow iterations
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
   }
-}
-puts "route: non-default rules taken off $ndr_nets nets"
+  puts "route: non-default rules taken off $ndr_nets nets"
 
-# route globally; M8 and M9 carry only the power grid
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-pin_access
-# A route that keeps some overflow goes on to detailed routing, which clears
-# small overflow by itself and reports what is left, rather than stopping here.
-global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $report.congestion.rpt
-estimate_parasitics -global_routing
-report_corners "route: global route"
+  # route globally; M8 and M9 carry only the power grid
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+  pin_access
+  # A route that keeps some overflow goes on to detailed routing, which clears
+  # small overflow by itself and reports what is left, rather than stopping here.
+  global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $report.congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners "route: global route"
 
-# repair hold with margin; where the resizer stops at its buffer limit (RSZ-0060) the stage
-# goes on with what it inserted, and the final report shows the hold that is left
-proc hold_repair {mode} {
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
-    puts "warning: hold repair in $mode stopped: $message"
+  # repair hold with margin; where the resizer stops at its buffer limit (RSZ-0060) the stage
+  # goes on with what it inserted, and the final report shows the hold that is left
+  proc hold_repair {mode} {
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+      puts "warning: hold repair in $mode stopped: $message"
+    }
   }
-}
 
-# repair setup, then hold in func and shift
-# With HOLD_REPAIR at 0 hold is left to the routed database's corner-by-corner
-# ECO, for the reason given in the tree repair stage.
-set test_inputs [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_pin_swap -setup_margin 0 -repair_tns $::env(REPAIR_TNS)
-if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
-  hold_repair func
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  hold_repair shift
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 0 $test_inputs
-}
+  # repair setup, then hold in func and shift
+  # With HOLD_REPAIR at 0 hold is left to the routed database's corner-by-corner
+  # ECO, for the reason given in the tree repair stage.
+  set test_inputs [get_ports {scan_en test_mode}]
+  repair_timing -setup -skip_pin_swap -setup_margin 0 -repair_tns $::env(REPAIR_TNS)
+  if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+    hold_repair func
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    hold_repair shift
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 $test_inputs
+  }
 
-# legalize the new cells and route their nets; with GRT_AFTER_REPAIR = full the whole
-# design is routed globally again, because on run 14 the incremental update of the nets
-# that legalization had moved ran over 75 minutes in maze routing
-if {[info exists ::env(GRT_AFTER_REPAIR)] && $::env(GRT_AFTER_REPAIR) eq "full"} {
-  detailed_placement
-  global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-    -congestion_report_file $report.congestion_repair.rpt
-} else {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
-}
-global_connect
-estimate_parasitics -global_routing
-report_corners "route: repaired at global route"
+  # legalize the new cells and route their nets; with GRT_AFTER_REPAIR = full the whole
+  # design is routed globally again, because on run 14 the incremental update of the nets
+  # that legalization had moved ran over 75 minutes in maze routing
+  if {[info exists ::env(GRT_AFTER_REPAIR)] && $::env(GRT_AFTER_REPAIR) eq "full"} {
+    detailed_placement
+    global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+      -congestion_report_file $report.congestion_repair.rpt
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+  }
+  global_connect
+  estimate_parasitics -global_routing
+  report_corners "route: repaired at global route"
 
-# keep the globally routed database, so a failed detailed route restarts from here
-write_db $::env(GRT_ODB)
+  # keep the globally routed database, so a failed detailed route restarts from here
+  write_db $::env(GRT_ODB)
+}
 
 # route in detail, with pin access on M1
 detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
