@@ -113,3 +113,46 @@ quarter of the tracks held back leaves too few. The top's route stage now
 holds back none (commit after f39424f). Run 13's route, which ran 79 rounds in
 3 h 40 min, had the same setting, so its non-convergence is put down to the
 adjustment rather than to its hold buffers alone.
+
+Global routing with no capacity held back
+-----------------------------------------
+
+The route stage again from ``6_cts.odb`` (commit 04488cc) ended its global
+route in 22 minutes with 881 gcells over capacity, mostly on M6 and M2:
+
+.. code-block:: text
+
+   M2             1261433        335391           26.59%             3 /  0 / 175
+   M6             1438819        568854           39.54%             4 /  0 / 516
+   Total          8330261       2070875           24.86%            15 /  4 / 881
+   route: global route: SS setup -632.1 ps, hold -121.0 ps
+   route: global route: FF setup -531.9 ps, hold -166.9 ps
+
+The worst path before repair ended at ``u_xbar/hist_rsp_data[392]``, a bank
+output on its way to the crossbar. Repair at global route took it to
+-101.4 ps on 40 endpoints (worst at a history clock gate's enable), but the
+incremental global route of the repaired nets then ran for over 75 minutes in
+maze routing (seen with gdb in ``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::endIncremental``). A second session from the same database
+with ``GRT_AFTER_REPAIR = full`` routed the whole design globally again after
+repair (19 min 43 s, 890 gcells over capacity), and the first session was
+stopped:
+
+.. code-block:: text
+
+   route: repaired at global route: SS setup -374.5 ps, hold -123.3 ps
+   route: repaired at global route: FF setup -140.0 ps, hold -136.5 ps
+   route: repaired at global route: setup tns -12195.9 ps
+
+The new global route undid part of the repair, since the repaired paths took
+other detours. Detailed routing was started from that database with
+``RESUME = 1`` on 12 threads.
+
+A session at SS alone on that database (estimated from the global route)
+found 260 endpoints failing setup. The worst are long nets that the global
+route detoured and that no repair buffered: ``u_regs/cfg_anchor_mask[1]``
+runs from one INVx4 to all four lanes with 152.3 fF, a slew of 2.69 ns and
+910 ps of wire (-374.5 ps at ``u_lane2``), and the lanes' ``scan_in`` and
+the bank write data follow. The route stage repairs setup at global route
+but not slew and capacitance (``repair_design``), which these nets need; that
+is not yet in the stage.
