@@ -64,8 +64,8 @@ started from.
 | flops behind clock gates | >= 90% | lane 93.7%, top 91.4% | synthesis at 7378b4c | met at synthesis |
 | SLVT share of cells | <= 32% | lane 16.4%, top 21.2%, all 17.1% | `make impl-vt` on the run 12 lane at global route and the top_09 placement | met before routing |
 | SRAM clock lead at FF | >= 60 ps | lane 17 to 64 ps; top banks 71 to 88 ps (run 13) | lane_13, top_13 | open on the lane, in `signoff/pending` |
-| idle and one-lane power | <= 15% and <= 40% of full load | 15.5% and 39.3% on the lane after its clock tree with the synthesized top | `make power` (see `runs/power_failing_inputs.rst`) | open, not yet on final netlists |
-| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs on gate-level netlists | `make power` | met on pre-final netlists |
+| idle and one-lane power | <= 15% and <= 40% of full load | 15.3% and 39.1% (7.219 and 18.492 of 47.261 mW) on the final lane with the synthesized top | `make power` with the lane netlist of `8_eco.odb` | open for idle, in `signoff/pending` |
+| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power` with the lane netlist of `8_eco.odb` and the synthesized top | met on the final lane |
 | static IR drop (own check) | 1.9% top, 0.5% lane | lane 1.07% (fed at the top's M7 crossings, run 12); top 18.5% at an activity of 0.2 on the top_13 placement, not diagnosed | `make impl-ir` | open, in `signoff/pending` |
 | scan chains | flush without mismatch | lane: 4 chains, 10,183 flops, no mismatch on the final `8_eco.odb` | `make scan-flush-lane` | met on the lane, top open |
 | control outputs after reset | none unknown | lane: 8 control outputs, none unknown over 400 cycles on `8_eco.odb` | `make fourstate-lane` | met on the lane, top open |
