@@ -31,9 +31,9 @@ and given its tree again on the routed lane's views (run top_14,
 `runs/top_14.rst`): the scan chains are now reordered by clock leaf after the
 tree and hold repair may use delay cells, which took the hold buffers from
 11,243 to 2,433, and the global route no longer holds back a quarter of the
-tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route had not been reached when this was written.
-CI (`make -j4 ci`) passed from a clean clone at commit 28586a4 in 17 min 17 s
-(and before at 6259fa3). The table gives each target against the figure
+tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route from that database, on 12 threads, had 117,385 violations after its first pass and 89,471 after its second, and had not ended when this was written (`runs/top_14.rst`).
+CI (`make -j4 ci`) passed from a clean clone at commit ba70ee0 in 16 min 42 s
+(and before at 28586a4 and 6259fa3). The table gives each target against the figure
 measured so far, with the run that made it; runs are recorded in `runs/` and
 listed in `runs/runs.csv`. Each run's record names the commit or the run it
 started from.
@@ -55,7 +55,7 @@ started from.
 | insertion on clk, top counted flat | <= 595 ps | 660.8 ps mean at the top's registers at SS, lane registers up to 683.7 ps (estimated parasitics) | top_14 clock tree | open, in `signoff/pending` |
 | skew over the top's registers | <= 100 ps | 58.5 ps at SS (622.5 to 681.0 ps) | top_14 clock tree | met with estimated parasitics |
 | top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
-| top routing | clean on M1 to M7 | global route 881 gcells over capacity (0.04% of the demand); SS setup -101.4 ps after repair at global route; no detailed route yet | top_14 (`runs/top_14.rst`) | open |
+| top routing | clean on M1 to M7 | global route 890 gcells over capacity (0.04% of the demand); SS setup -374.5 ps at global route on long unbuffered nets; detailed route 117,385 then 89,471 violations after two passes, not finished | top_14 (`runs/top_14.rst`) | open |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
@@ -81,7 +81,11 @@ did; the project's own lane final report (`make lane-report`) differs from
 sign-off's slack by up to 140 ps and is not used for any figure here; the
 ECO's clock-buffer upsizing (BUFx16f to BUFx24) did not lower the clock-pin
 slew on the evt_packet leaf, whose slew is set by its wire, so that miss needs
-a split leaf rather than a larger buffer.
+a split leaf rather than a larger buffer; the top's route stage repairs setup at
+global route but not slew and capacitance, so long nets such as
+`u_regs/cfg_anchor_mask[1]` (one INVx4 to all four lanes, 152 fF) stay
+unbuffered; the top's global route leaves its overflow over the middle bank
+pair, where the north and south channels meet the middle strip.
 
 The cell counts are far above the plan's estimates with `LANE_BYTES` at 8.
 Setting it to 6 or 7 would cut the lane's examining logic but give 203 or
@@ -122,7 +126,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and, for
 | `make -j4 ci` | the test command of CI: sign-off's lock, design, bench and mutant checks on both levels, coverage, the lane through placement with its gate, floorplan check and early sign-off, and the top's early sign-off on its netlist |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make coverage` | line and branch coverage of both levels from the twelve runs, failing below 90% |
-| `make lane-cts`, `make lane-route`, `make lane-gds`, `make lane-abstract` | the lane's scan stitching and clock tree, routing, GDS and hand-off views |
+| `make lane-cts`, `make lane-route`, `make lane-eco`, `make lane-gds`, `make lane-abstract` | the lane's scan stitching and clock tree, routing, the timing and electrical ECO on the routed lane, GDS and hand-off views |
 | `make top-place` | the top through placement on the lane's abstract |
 | `make top-scan top-stitch top-cts top-route top-report top-gds top-views` | the top's back end after placement |
 | `make scan-flush-lane`, `make fourstate-lane` (and `-top`) | the scan flush and the four-state reset simulation on netlists written from the databases |
