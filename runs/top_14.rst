@@ -156,3 +156,32 @@ runs from one INVx4 to all four lanes with 152.3 fF, a slew of 2.69 ns and
 the bank write data follow. The route stage repairs setup at global route
 but not slew and capacitance (``repair_design``), which these nets need; that
 is not yet in the stage.
+
+Detailed routing, stopped
+-------------------------
+
+Detailed routing from the repaired global route (``RESUME = 1``, 12
+threads) did not converge and was stopped after its third pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 117385.
+   [INFO DRT-0267] cpu time = 02:57:14, elapsed time = 00:16:59
+   [INFO DRT-0199]   Number of violations = 89471.
+   [INFO DRT-0267] cpu time = 03:35:04, elapsed time = 00:20:41
+   [INFO DRT-0199]   Number of violations = 87241.
+   [INFO DRT-0267] cpu time = 02:45:32, elapsed time = 00:16:26
+
+For comparison, the lane's full reroute went from 18,772 to 2,562 in its
+first two passes. The global route's congestion map
+(``runs/top_14_congestion.png``, 464 gcells over capacity in its report, 890
+in the router's count) puts the overflow over and around the middle bank pair,
+where the north and south channels meet the middle strip, and on one wire
+drawn across the south-west lane next to the south channel. The detailed
+router's violations were not written, since the pass was stopped before its
+report; that they sit in the same place is a guess. The top therefore has no
+routed database, GDS or sign-off run from this session. The next steps that
+the figures point to are: slew and capacitance repair at global route for the
+long nets, and room around the middle bank pair (a wider channel, or a soft
+blockage that keeps logic out of the channel mouths), judged at global route
+before another detailed route.

@@ -31,7 +31,7 @@ and given its tree again on the routed lane's views (run top_14,
 `runs/top_14.rst`): the scan chains are now reordered by clock leaf after the
 tree and hold repair may use delay cells, which took the hold buffers from
 11,243 to 2,433, and the global route no longer holds back a quarter of the
-tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route from that database, on 12 threads, had 117,385 violations after its first pass and 89,471 after its second, and had not ended when this was written (`runs/top_14.rst`).
+tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route from that database, on 12 threads, did not converge (117,385, 89,471 and 87,241 violations after three passes) and was stopped (`runs/top_14.rst`, congestion map `runs/top_14_congestion.png`).
 CI (`make -j4 ci`) passed from a clean clone at commit ba70ee0 in 16 min 42 s
 (and before at 28586a4 and 6259fa3). The table gives each target against the figure
 measured so far, with the run that made it; runs are recorded in `runs/` and
@@ -55,7 +55,7 @@ started from.
 | insertion on clk, top counted flat | <= 595 ps | 660.8 ps mean at the top's registers at SS, lane registers up to 683.7 ps (estimated parasitics) | top_14 clock tree | open, in `signoff/pending` |
 | skew over the top's registers | <= 100 ps | 58.5 ps at SS (622.5 to 681.0 ps) | top_14 clock tree | met with estimated parasitics |
 | top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
-| top routing | clean on M1 to M7 | global route 890 gcells over capacity (0.04% of the demand); SS setup -374.5 ps at global route on long unbuffered nets; detailed route 117,385 then 89,471 violations after two passes, not finished | top_14 (`runs/top_14.rst`) | open |
+| top routing | clean on M1 to M7 | global route 890 gcells over capacity (0.04% of the demand); SS setup -374.5 ps at global route on long unbuffered nets; detailed route stopped after three passes at 87,241 violations, not converging | top_14 (`runs/top_14.rst`) | open |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
