@@ -14,7 +14,8 @@ registers. The design targets ASAP7 at 1.06 GHz (943 ps) at the SS corner.
 The picture is the lane after its routed ECO (lane ECO attempt 5, `8_eco.odb`):
 staging SRAMs on the west side, output SRAMs on the east side, the two index
 SRAMs in the upper middle, and every port on the south edge, which faces the
-history in the top. The placed top is in `runs/rec_top_place.png`.
+history in the top. The placed top of run top_14 is in `runs/rec_top_place.png`, with its
+placement-stage congestion in `runs/rec_top_congestion.png`.
 
 ## Status
 
