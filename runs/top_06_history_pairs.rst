@@ -66,8 +66,9 @@ global route has one overflowing gcell. The top still misses by 289 ps, all
 of it in ``rec_ingress``, whose port registers are being moved ahead of the
 steering logic. ``signoff run signoff/rec_top.toml --early`` on this placement
 passed lock, placement, constrained, exceptions and sdc (SIGNOFF PARTIAL);
-its bump list now covers the 407.52 x 344.52 um die. The pictures are
-``rec_top_place.png`` and ``rec_top_congestion.png``, which draws the gcells
+its bump list now covers the 407.52 x 344.52 um die. The pictures were
+``rec_top_place.png`` and ``rec_top_congestion.png`` (since replaced by
+later runs' pictures; the files keep the newest), which draws the gcells
 over capacity (runs 04 and 05: ``top_04_congestion.png`` and
 ``top_05_congestion.png``).
 
