@@ -33,8 +33,8 @@ and given its tree again on the routed lane's views (run top_14,
 tree and hold repair may use delay cells, which took the hold buffers from
 11,243 to 2,433, and the global route no longer holds back a quarter of the
 tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route from that database, on 12 threads, did not converge (117,385, 89,471 and 87,241 violations after three passes) and was stopped (`runs/top_14.rst`, congestion map `runs/top_14_congestion.png`).
-CI (`make -j4 ci`) passed from a clean clone at commit ba70ee0 in 16 min 42 s
-(and before at 28586a4 and 6259fa3). The table gives each target against the figure
+CI (`make -j4 ci`) passed from a clean clone at commit 2ac6ecd in 17 min 17 s
+(and before at ba70ee0, 28586a4 and 6259fa3). The table gives each target against the figure
 measured so far, with the run that made it; runs are recorded in `runs/` and
 listed in `runs/runs.csv`. Each run's record names the commit or the run it
 started from.
