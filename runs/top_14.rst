@@ -185,3 +185,37 @@ the figures point to are: slew and capacitance repair at global route for the
 long nets, and room around the middle bank pair (a wider channel, or a soft
 blockage that keeps logic out of the channel mouths), judged at global route
 before another detailed route.
+
+Slew and capacitance repair at global route, judged at global route
+-------------------------------------------------------------------
+
+A third session from ``6_cts.odb`` with ``ROUTE_REPAIR_DESIGN = 1``
+(``repair_design`` on the global route's wires before setup repair),
+``GRT_AFTER_REPAIR = full`` and ``ROUTE_STOP = grt`` on 8 threads, to judge
+the change at global route:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 256 slew violations.
+   [INFO RSZ-0038] Inserted 331 buffers in 248 nets.
+   route: slew and capacitance repaired at global route: SS setup -630.6 ps, hold -121.0 ps
+   route: slew and capacitance repaired at global route: setup tns -16025.3 ps
+   route: repaired at global route: SS setup -372.6 ps, hold -157.6 ps
+   route: repaired at global route: FF setup -180.8 ps, hold -185.1 ps
+   route: repaired at global route: setup tns -10907.4 ps
+   Total          8328920       2075532           24.92%            12 /  4 / 805
+
+=============================  ===================  ===================
+after the second global route  without the repair   with the repair
+=============================  ===================  ===================
+SS setup                       -374.5 ps            -372.6 ps
+setup TNS                      -12,195.9 ps         -10,907.4 ps
+gcells over capacity           890                  805
+=============================  ===================  ===================
+
+The repair cut the total negative slack before setup repair from -43.5 ns
+to -16.0 ns, but after the second global route the worst slack is where it
+was: the repaired nets take new detours. Both options stay off by default
+(commit after this record); the worst paths were not read again, for lack of
+time, so which nets still set -372.6 ps is not known. Routing needs room
+around the middle bank pair more than repair.

@@ -40,6 +40,12 @@ if {!$resume} {
   # With HOLD_REPAIR at 0 hold is left to the routed database's corner-by-corner
   # ECO, for the reason given in the tree repair stage.
   set test_inputs [get_ports {scan_en test_mode}]
+  # With ROUTE_REPAIR_DESIGN = 1 slew and capacitance are repaired first, on the
+  # global route's wires, for long nets that the detours lengthened.
+  if {[info exists ::env(ROUTE_REPAIR_DESIGN)] && $::env(ROUTE_REPAIR_DESIGN)} {
+    repair_design
+    report_corners "route: slew and capacitance repaired at global route"
+  }
   repair_timing -setup -skip_pin_swap -setup_margin 0 -repair_tns $::env(REPAIR_TNS)
   if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
     hold_repair func
@@ -69,6 +75,12 @@ if {!$resume} {
 
   # keep the globally routed database, so a failed detailed route restarts from here
   write_db $::env(GRT_ODB)
+}
+
+# With ROUTE_STOP = grt the stage ends at its global route, to judge a change there.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
+  puts "route: stopped after global routing, as ROUTE_STOP asks"
+  exit
 }
 
 # route in detail, with pin access on M1
