@@ -83,9 +83,10 @@ sign-off's slack by up to 140 ps and is not used for any figure here; the
 ECO's clock-buffer upsizing (BUFx16f to BUFx24) did not lower the clock-pin
 slew on the evt_packet leaf, whose slew is set by its wire, so that miss needs
 a split leaf rather than a larger buffer; the top's route stage repairs setup at
-global route but not slew and capacitance, so long nets such as
+global route but, by default, not slew and capacitance, so long nets such as
 `u_regs/cfg_anchor_mask[1]` (one INVx4 to all four lanes, 152 fF) stay
-unbuffered; the top's global route leaves its overflow over the middle bank
+unbuffered (the optional repair, `ROUTE_REPAIR_DESIGN = 1`, left the worst
+slack at -372.6 ps after the second global route); the top's global route leaves its overflow over the middle bank
 pair, where the north and south channels meet the middle strip.
 
 The cell counts are far above the plan's estimates with `LANE_BYTES` at 8.
