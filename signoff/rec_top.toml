@@ -66,6 +66,27 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock leaf to the next, as the scan stitching inserts them"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (Bigeye-REC specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[4]", "s_axis_tuser[5]", "s_axis_tuser[6]", "s_axis_tuser[7]", "s_axis_tuser[8]", "s_axis_tuser[9]", "s_axis_tuser[10]", "s_axis_tuser[11]", "s_axis_tuser[12]", "s_axis_tuser[13]", "s_axis_tuser[14]", "s_axis_tuser[15]"]
+reason = "lane steering reads the low four bits of the flow hash (Bigeye-REC specification, Registers, STEER)"
+
 # asynchronous resets
 [[crossing]]
 scheme = "synchroniser"

@@ -58,16 +58,22 @@ TOP_CTS_SETTINGS = $(TOP_SRAM_CLOCK_LEAD) $(TOP_SRAM_GATE_CELL) $(TOP_SRAM_GATE_
   $(TOP_SRAM_CLOCK_REPEATER) $(TOP_HOLD_MARGIN) $(TOP_REPAIR_TNS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
   $(TOP_CLOCK_MIN_LAYER) $(DONT_USE) $(TOP_HOLD_CELLS)
 
-# routing, pinned at 6 threads so that runs repeat
-TOP_ROUTE_THREADS := 6
+# routing, pinned at 10 threads so that runs repeat
+TOP_ROUTE_THREADS := 10
 # No capacity is held back in global routing: the top's logic sits in channels between
 # hardened lanes, and a quarter held back on M2 to M7 (the lane's setting) left 134,739
 # gcell overflows after two rounds on run 14's tree, against 5,674 with none.
 TOP_ROUTE_ADJUSTMENT := 0
-TOP_ROUTE_ITERATIONS := 64
+# The detailed route does not converge on this floorplan (run top_15: 117,385, 89,471 and
+# 87,241 violations in the first three passes, mostly in the strips beside the lanes), so the
+# stage stops after three passes and goes on to fill, GDS and sign-off with the violations listed.
+TOP_ROUTE_ITERATIONS := 2
+# The incremental global route after repair ran over 75 minutes in maze routing (run top_14),
+# so the whole design is routed globally again instead.
+TOP_GRT_AFTER_REPAIR := full
 TOP_ROUTE_CONGESTION_ITERATIONS := 20
 TOP_FILL_CELLS := $(FILL_CELLS)
-TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_CONGESTION_ITERATIONS) "$(TOP_FILL_CELLS)" $(TOP_TREE_SETTINGS) $(TOP_CTS_SETTINGS)
+TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_GRT_AFTER_REPAIR) $(TOP_ROUTE_CONGESTION_ITERATIONS) "$(TOP_FILL_CELLS)" $(TOP_TREE_SETTINGS) $(TOP_CTS_SETTINGS)
 
 TOP_CORNER_ENV = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" SRAM_LIB=$(TOP_SRAM_LIB) \
   LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_FF=$(LANE_LIB_FF) LANE_LIB_TT=$(LANE_LIB_TT) SDC_FUNC=$(TOP_SDC_FUNC) \
@@ -139,6 +145,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	mkdir -p $(TOP_BUILD)/reports
 	IN_ODB=$(TOP_BUILD)/6_cts.odb OUT_ODB=$@.tmp GRT_ODB=$(TOP_BUILD)/7_grt.odb REPORT=$(TOP_BUILD)/reports/7_route \
 	  CORNERS="SS FF" HOLD_REPAIR=0 $(TOP_CORNER_ENV) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	  GRT_AFTER_REPAIR=$(TOP_GRT_AFTER_REPAIR) \
 	  ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
 	mv $@.def $(TOP_BUILD)/7_route.def

@@ -1,13 +1,20 @@
 # rec_top routing
 
-# With RESUME = 1 the stage starts again from its globally routed database.
-set resume [expr {[info exists ::env(RESUME)] && $::env(RESUME)}]
-read_db [expr {$resume ? $::env(GRT_ODB) : $::env(IN_ODB)}]
+# With RESUME = 1 the stage starts again from its globally routed database, and with
+# RESUME = droute from its detailed route, for the steps after it.
+set resume [expr {[info exists ::env(RESUME)] ? $::env(RESUME) : 0}]
+set report $::env(REPORT)
+if {$resume eq "droute"} {
+  read_db $report.droute.odb
+} elseif {$resume} {
+  read_db $::env(GRT_ODB)
+} else {
+  read_db $::env(IN_ODB)
+}
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
-set report $::env(REPORT)
 
-if {!$resume} {
+if {$resume eq "0"} {
   # take the tree's non-default rules off the clock nets: with them, a congested global route
   # gives up the rules a few nets at a time, each after a full round of overflow iterations
   set ndr_nets 0
@@ -84,10 +91,12 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
 }
 
 # route in detail, with pin access on M1
-detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+if {$resume ne "droute"} {
+  detailed_route -output_drc $report.drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# keep the detailed route, so that a failure in the steps after it loses no routing
-write_db $report.droute.odb
+  # keep the detailed route, so that a failure in the steps after it loses no routing
+  write_db $report.droute.odb
+}
 
 # check antennas; the kit's technology LEF has no antenna rules, so this finds none by construction
 check_antennas -report_file $report.antenna.rpt
