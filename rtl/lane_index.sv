@@ -44,6 +44,19 @@ module lane_index
   output logic                 busy
 );
 
+  // arm the assertions at the first reset
+  // Gate-level runs of the top start every register at random, the reset
+  // synchronizer too, so rst_n can be high before any reset. Only a reset
+  // writes the pattern, and nothing but the assertions reads it.
+  localparam logic [15:0] ARMED = 16'hA55A;
+  logic [15:0] armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= ARMED;
+    end
+  end
+
   localparam int RECORD_W = 32 + 11 + 1 + 1 + 11;
   localparam logic [28:0] WINDOW_BYTES = 29'(WINDOW_ROWS * BEAT_BYTES);
 
@@ -227,8 +240,8 @@ module lane_index
     assign bank_addr[b] = clear_active ? clear_addr : (insert[b] ? s1_addr : head_fp[8:1]);
 
     // one access per bank and cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(lookup[b] && insert[b]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(clear_active && (lookup[b] || insert[b])));
+    assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) !(lookup[b] && insert[b]));
+    assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) !(clear_active && (lookup[b] || insert[b])));
   end
 
   assign busy = !queue_empty || s1_valid || s2_valid || s3_valid || end_pending;

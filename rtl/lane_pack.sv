@@ -57,6 +57,19 @@ module lane_pack
   output logic                   busy
 );
 
+  // arm the assertions at the first reset
+  // Gate-level runs of the top start every register at random, the reset
+  // synchronizer too, so rst_n can be high before any reset. Only a reset
+  // writes the pattern, and nothing but the assertions reads it.
+  localparam logic [15:0] ARMED = 16'hA55A;
+  logic [15:0] armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= ARMED;
+    end
+  end
+
   localparam int DESC_DEPTH = 8;
   localparam int REF_W      = 1 + 11 + 11 + 16;
 
@@ -110,7 +123,7 @@ module lane_pack
   assign head      = ref_entry[0];
   assign {head_end, head_offset, head_length, head_distance} = head;
 
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (ref_count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) head_valid == (ref_count != '0));
 
   // packet state
   logic                   active;
@@ -247,7 +260,7 @@ module lane_pack
   assign packet_done = issue && final_seg;
 
   // a literal never starts past the reference that ends it, nor past the packet end
-  assert property (@(posedge clk) disable iff (!rst_n) active && !trailer |-> pos <= lit_limit);
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) active && !trailer |-> pos <= lit_limit);
 
   // packet control
   logic [10:0] out_total;
@@ -400,7 +413,7 @@ module lane_pack
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED)
                    active |-> stash_base == ring + 7'(stash_origin) + 7'(refs[7:2]));
 
   // renumber a fetch in flight at start, and drop it if it was for the finished packet
@@ -718,7 +731,7 @@ module lane_pack
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) active |-> pack_base[6:0] == ring);
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) active |-> pack_base[6:0] == ring);
 
   // return rows that both the packer and the scan have finished, at most 64 a cycle
   logic [7:0] free_ptr;

@@ -30,6 +30,19 @@ module lane_stage
   output logic [ABS_ROW_W-1:0] receive_start
 );
 
+  // arm the assertions at the first reset
+  // Gate-level runs of the top start every register at random, the reset
+  // synchronizer too, so rst_n can be high before any reset. Only a reset
+  // writes the pattern, and nothing but the assertions reads it.
+  localparam logic [15:0] ARMED = 16'hA55A;
+  logic [15:0] armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= ARMED;
+    end
+  end
+
   localparam int QUEUE_DEPTH = 32;
   localparam int ENTRY_W     = HIST_ROW_W + 11 + SEQ_W;
 
@@ -113,6 +126,6 @@ module lane_stage
   assign receive_start = newest_start;
 
   // the ingress admits fewer than 32 packets between admission and the egress
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 6'(QUEUE_DEPTH) && !desc_pop));
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) !(push && queue_count == 6'(QUEUE_DEPTH) && !desc_pop));
 
 endmodule

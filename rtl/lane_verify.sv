@@ -45,6 +45,19 @@ module lane_verify
   output logic                  busy
 );
 
+  // arm the assertions at the first reset
+  // Gate-level runs of the top start every register at random, the reset
+  // synchronizer too, so rst_n can be high before any reset. Only a reset
+  // writes the pattern, and nothing but the assertions reads it.
+  localparam logic [15:0] ARMED = 16'hA55A;
+  logic [15:0] armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= ARMED;
+    end
+  end
+
   localparam int CAND_DEPTH = 16;
   localparam int CAND_W     = 1 + 11 + 11 + 16 + 16;
   localparam int RSP_DEPTH  = 3;
@@ -457,7 +470,7 @@ module lane_verify
   end
 
   // the packet aligner has room for every row in flight of the running candidate
-  assert property (@(posedge clk) disable iff (!rst_n) !(fetch_inflight && running && !pkt_in_ready));
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) !(fetch_inflight && running && !pkt_in_ready));
 
   assign busy = v_nonempty || running || select_valid || issue_active || outstanding != '0
                 || !rsp_empty || read_req || fetch_inflight || c0_valid || c1_valid;

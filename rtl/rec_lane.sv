@@ -56,6 +56,19 @@ module rec_lane
   output logic [3:0]             scan_out
 );
 
+  // arm the assertions at the first reset
+  // Gate-level runs of the top start every register at random, the reset
+  // synchronizer too, so rst_n can be high before any reset. Only a reset
+  // writes the pattern, and nothing but the assertions reads it.
+  localparam logic [15:0] ARMED = 16'hA55A;
+  logic [15:0] armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= ARMED;
+    end
+  end
+
   // input registers
   logic                   in_valid_q;
   logic [BEAT_W-1:0]      in_data_q;
@@ -582,10 +595,10 @@ module rec_lane
   assign scan_out = '0;
 
   // no SRAM enable while the lane reports idle
-  assert property (@(posedge clk) disable iff (!rst_n) lane_busy || !(|stage_ce || |index_ce || |out_ce));
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED) lane_busy || !(|stage_ce || |index_ce || |out_ce));
 
   // no pulse output while the lane reports idle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || armed != ARMED)
                    lane_busy || !(in_free_valid || hist_req_valid || out_valid || evt_packet));
 
 endmodule
