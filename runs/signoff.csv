@@ -18,3 +18,24 @@ rec_lane,setup_slack_ns,0.009265
 rec_lane,synth_cells,44074
 rec_lane,timed_endpoints,42890
 rec_lane,wire_length_um,389949
+rec_top,bench_idle_from_ns,957.6
+rec_top,bench_idle_to_ns,4729.6
+rec_top,bench_ingress_gbps,265.4
+rec_top,bench_one_lane_from_ns,872.7
+rec_top,bench_one_lane_to_ns,19703.5
+rec_top,bench_workload_from_ns,2483.4
+rec_top,bench_workload_to_ns,40167.6
+rec_top,cell_area_um2,7136.88
+rec_top,core_area_um2,144485
+rec_top,die_area_um2,146150
+rec_top,excepted_endpoints,18
+rec_top,exceptions,10
+rec_top,hold_slack_ns,-0.115612
+rec_top,max_delays_ns,0.943
+rec_top,multicycles,3
+rec_top,period_ns,0.943
+rec_top,power_mw,165.046
+rec_top,setup_slack_ns,-0.354934
+rec_top,synth_cells,33203
+rec_top,timed_endpoints,42842
+rec_top,wire_length_um,1.20749e+06

@@ -1,4 +1,4 @@
-"""Picture of the gcells that a global route left over capacity"""
+"""Picture of the gcells that a global route left over capacity, or of a detailed route's violations"""
 
 import json
 import re
@@ -17,6 +17,14 @@ BINS = [
 
 # A gcell is under 1 um wide, so each is drawn grown by this much to show at the die's scale.
 GROW = 1.0
+
+# violation markers of a detailed route are counted in square bins of this size (um)
+MARKER_BIN = 4.0
+MARKER_BINS = [
+    (1, 10, "#fdae61"),
+    (10, 50, "#f46d43"),
+    (50, 1e9, "#a50026"),
+]
 
 
 def say(text):
@@ -40,12 +48,34 @@ def read_map(report_file):
     return cells
 
 
+def read_markers(report_file):
+    """Violation markers of a detailed route, counted in bins, as (x0, y0, x1, y1, count) in um."""
+    counts = {}
+    with open(report_file) as handle:
+        for line in handle:
+            found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer", line)
+            if found:
+                x0, y0, x1, y1 = (float(value) for value in found.groups())
+                key = (int((x0 + x1) / 2 // MARKER_BIN), int((y0 + y1) / 2 // MARKER_BIN))
+                counts[key] = counts.get(key, 0) + 1
+    return [(i * MARKER_BIN, j * MARKER_BIN, (i + 1) * MARKER_BIN, (j + 1) * MARKER_BIN, count)
+            for (i, j), count in counts.items()]
+
+
 def main(report_file, shapes_file, png_file):
+    global BINS, GROW
     cells = read_map(report_file)
     with open(shapes_file) as handle:
         shapes = json.load(handle)
-    worst = max((cell[4] for cell in cells), default=0)
-    say(f"{len(cells)} gcells over capacity, worst at {worst:.0f}% of capacity")
+    if cells:
+        worst = max(cell[4] for cell in cells)
+        say(f"{len(cells)} gcells over capacity, worst at {worst:.0f}% of capacity")
+    else:
+        # a detailed route's report has no capacity lines: draw its markers by count instead
+        cells = read_markers(report_file)
+        BINS, GROW = MARKER_BINS, 0.0
+        total = sum(cell[4] for cell in cells)
+        say(f"{total} violation markers in {len(cells)} bins of {MARKER_BIN} um")
 
     # draw one layer a bin, then the block outlines and the die
     layout = db.Layout()

@@ -1,0 +1,149 @@
+Top run 15: first routed top, GDS and full sign-off run
+=======================================================
+
+Run 15 takes run 14's repaired global route (``build/rec_top/7_grt.odb``,
+tree and hold buffers of run 14, full global route after repair) through
+three detailed-route passes, fill, extraction, GDS and views, and runs the
+sign-off command on the result in full. The route is not clean. The point of
+the run is to know every miss of the top at once, as the first full pass
+asks.
+
+Where the detailed route fails
+------------------------------
+
+The three passes were run again on 10 threads with a violation report after
+each pass (``detailed_route -drc_report_iter_step 1 -droute_end_iter 2``).
+They repeat run 14's 12-thread passes exactly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 117385.
+   [INFO DRT-0199]   Number of violations = 89471.
+   [INFO DRT-0199]   Number of violations = 87241.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0  18020    768   3848     97   7846     88    539
+   eolKeepOut           0  15474      0   6072      0  10212      0   1654
+
+The report of the last pass holds 41,477 markers. Their places are drawn in
+``runs/top_15_violations.png`` (made by ``flow/top/congestion.py`` from
+``reports/7_route.drc.rpt``, counted in 4 um bins). Sorted by region of the
+floorplan:
+
+===========================================  ========  =====
+region                                       markers   share
+===========================================  ========  =====
+south strip (between the south lanes and     22,404    54.0%
+the bank row)
+north strip                                  13,756    33.2%
+bank row (pin channels, over the banks)      4,477     10.8%
+channel between the lanes                    553       1.3%
+west row end                                 206       0.5%
+over the lanes                               81        0.2%
+===========================================  ========  =====
+
+Within the strips the markers lie 2 to 10 um from the lane edge, that is in
+the strips' rows rather than at the lane pins, and most are M2 shorts and
+end-of-line keep-outs, then M3 and M4. Along the strips they gather between
+x = 160 and 290 um, the middle of the bank row. The west row end, which is
+more densely placed (up to 86% of a 10 um bin), has almost none, so cell
+density alone is not the cause: the strips are 12 um tall (8 um of rows
+between the 2 um macro halos), and they carry the crossbar, the registers at
+930 lane pins on each lane edge, and the east-west wires that do not go over
+the banks.
+
+The global route did not show this. It ended with 890 gcells over capacity,
+0.04% of the demand, with no capacity held back on any layer. The strips'
+cell content at global route:
+
+===========  ======  ========  ==========================================
+region       cells   area      largest modules (um2)
+===========  ======  ========  ==========================================
+north strip  10,795  1,676 um2  u_ingress 456, u_crc 374, u_xbar 363, u_egress 208
+south strip  9,108   1,424 um2  u_egress 537, u_xbar 223, u_history 320
+===========  ======  ========  ==========================================
+
+The whole top's movable cells take 5,943 um2 of 22,462 um2 of free core
+(26%), against a placement density target of 0.55, so the placer packs the
+strips much tighter than the core needs, and the east row end holds four
+cells.
+
+The route stage
+---------------
+
+The stage now stops after three passes (``TOP_ROUTE_ITERATIONS = 2``) and
+goes on with the violations, so that fill, extraction, GDS, views and
+sign-off run. It can start again from its saved detailed route
+(``RESUME = droute``), which is how this run's passes, made in the
+diagnostic session above, were taken on: the saved database of that session
+became ``reports/7_route.droute.odb``. The full global route after repair is
+now the stage's default (``TOP_GRT_AFTER_REPAIR = full``), and the stage runs
+on 10 threads.
+
+Extracted timing (``make top-report``)
+--------------------------------------
+
+.. code-block:: text
+
+   final: func_SS setup -354.9 ps, tns -71835.4 ps, hold -72.8 ps
+   final: func_SS clk registers 698.7 to 865.5 ps, mean 732.2 ps, 8700 pins
+   final: func_SS lane registers up to 748.1 ps, flat skew 294.5 ps
+   final: func_SS clock pin slew up to 341.8 ps at lane_clock_repeater_5/A
+   final: func_FF setup -133.6 ps, tns -651.3 ps, hold -115.6 ps
+   final: shift_SS setup 820.7 ps, tns 0.0 ps, hold -39.6 ps
+   final: shift_FF setup 867.6 ps, tns 0.0 ps, hold -115.6 ps
+   final: func_TT setup -196.2 ps, tns -2064.0 ps, hold -87.0 ps
+
+These figures come from wires with 87,241 violations and do not say what a
+clean route would give. The clock tree is worse than at the tree stage
+(mean 732.2 ps at SS against 660.8 ps estimated), and the clock pin slew of
+341.8 ps at a lane clock repeater points at a detoured clock net. The SPEF
+written by the first session misses 72 nets of the resizer's clones
+(``STA-1650 ... net clonenet_1_u_ingress/_06682_ not found``), whose wires
+are then estimated.
+
+Sign-off and own checks
+-----------------------
+
+The full sign-off run is recorded in ``runs/signoff_top_01.rst``: 18 checks
+pass (among them design, equiv, crossings, placement, grid, power, bench,
+coverage, macros, rtl, sdc, constrained and exceptions), and routing, LVS,
+DRC, slack, electrical, clocks and IR fail on the unfinished route or, for
+IR, on the grid over the banks. The project's own checks on the same
+databases (the lane is ``8_eco.odb``):
+
+=======================================  ===================================  ======
+check                                    figure                               result
+=======================================  ===================================  ======
+scan flush, top with four lane netlists  every chain, no mismatch             pass
+four-state after reset                   11 control outputs, none unknown     pass
+                                         over 400 cycles
+SLVT share, whole design                 17.9% of 247,402 cells               pass
+flops behind a clock gate, whole design  93.28% of 49,509                     pass
+utilization, top as placed               26.1% of the free core (plan 55%)    pass
+clk insertion, counted flat, SS          876.8 ps (limit 595 ps)              fail
+clk skew, counted flat, SS               178.1 ps (limit 100 ps)              fail
+lite_clk insertion, SS                   767.9 ps (limit 714 ps)              fail
+clock pin slew, TT                       338.3 ps at lane_clock_repeater_5/A  fail
+flat timing, func SS setup               -660.1 ps                            fail
+flat timing, shift FF hold               -40.6 ps                             fail
+static IR of the top, bumps as sources   VDD 5.12%, VSS 5.26% (limit 1.9%)    fail
+idle power, share of full load           25.4% (limit 15%)                    fail
+one-lane power, share of full load       46.0% (limit 40%)                    fail
+SRAM enables in idle cycles              none in any run                      pass
+=======================================  ===================================  ======
+
+The power runs used the routed top's netlist (``make power`` with
+``POWER_TOP_NETLIST`` written from ``7_route.odb``) and the final lane's.
+Against the synthesized top (idle 15.3%), the share rose because the top's
+clock tree runs in idle: 7.753 mW of clock power in the idle run against
+0.532 mW before the tree. Only the clock buffers above the gates can cause
+that, so the lanes' clock gates, the history banks' gates and the tree's
+trunk need a second look before the next routing attempt.
+
+What was not run
+----------------
+
+The top's hand-off Liberty views were written from the extracted route
+(``make top-views``), but nothing reads them yet. The global route's
+congestion map of this route is the one of run 14
+(``runs/top_14_congestion.png``), because the global route is the same.

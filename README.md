@@ -14,25 +14,35 @@ registers. The design targets ASAP7 at 1.06 GHz (943 ps) at the SS corner.
 The picture is the lane after its routed ECO (lane ECO attempt 5, `8_eco.odb`):
 staging SRAMs on the west side, output SRAMs on the east side, the two index
 SRAMs in the upper middle, and every port on the south edge, which faces the
-history in the top. The placed top of run top_14 is in `runs/rec_top_place.png`, with its
-placement-stage congestion in `runs/rec_top_congestion.png`.
+history in the top. The routed top of run top_15 is in `runs/top_route.png`
+(cells only), and the places of its detailed-route violations in
+`runs/top_15_violations.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on designed floorplans with their scan flops within the placed
-timing goal. The lane is routed, repaired by a scripted ECO on the routed
-database (`make lane-eco`, `runs/lane_eco.rst`) and routed again clean; its
-second full sign-off run (`runs/signoff_lane_02.rst`) meets setup and hold in
-both modes at every corner and passes 24 checks, among them DRC, LVS,
-equivalence, routing, IR, power, bench, gatesim and mutants. It fails
-electrical (slew 1.8 ps over the limit at SS on two rerouted nets) and clocks
-(65.0 ps clock-pin slew at TT on one leaf, against 60 ps). The top was placed
-and given its tree again on the routed lane's views (run top_14,
-`runs/top_14.rst`): the scan chains are now reordered by clock leaf after the
-tree and hold repair may use delay cells, which took the hold buffers from
-11,243 to 2,433, and the global route no longer holds back a quarter of the
-tracks, which had kept runs 13 and 14 from converging. The top has no routed database, GDS or full sign-off run yet: run 14's global route with no capacity held back ended with 881 gcells over capacity (against 721,713 with a quarter held back), and its detailed route from that database, on 12 threads, did not converge (117,385, 89,471 and 87,241 violations after three passes) and was stopped (`runs/top_14.rst`, congestion map `runs/top_14_congestion.png`).
+The design is **not signed off**. Both levels are synthesized at full size,
+placed, given their clock trees and routed to GDS, and each level has had a
+full sign-off run.
+
+The lane is routed clean after a scripted ECO on the routed database
+(`make lane-eco`, `runs/lane_eco.rst`). Its second full sign-off run
+(`runs/signoff_lane_02.rst`) meets setup and hold in both modes at every
+corner and passes 24 checks, among them DRC, LVS, equivalence, routing, IR,
+power, bench, gatesim and mutants. It fails electrical (slew 1.8 ps over the
+limit at SS on two rerouted nets) and clocks (65.0 ps clock-pin slew at TT on
+one leaf, against 60 ps).
+
+The top's detailed route does not converge on the current floorplan. The
+route stage stops after three passes with 87,241 violations, 87% of them in
+the two 12 um strips between the lanes and the bank row, and goes on to fill,
+GDS and views (run top_15, `runs/top_15.rst`). The top's first full sign-off
+run on that route (`runs/signoff_top_01.rst`) passes 18 checks, among them
+design, equivalence, crossings, placement, grid, power and bench, and fails
+routing, LVS (481 shorts), DRC, slack (setup -354.9 ps at SS, hold -115.6 ps
+at FF), electrical, clocks and IR (7.36% at a history bank). Its structure,
+gatesim and mutant failures had other causes, which are fixed or explained in
+that record. Every miss is listed in `signoff/pending` with its figure.
+
 CI (`make -j4 ci`) passed from a clean clone at commit 2ac6ecd in 17 min 17 s
 (and before at ba70ee0, 28586a4 and 6259fa3). The table gives each target against the figure
 measured so far, with the run that made it; runs are recorded in `runs/` and
@@ -53,41 +63,46 @@ started from.
 | lane port-register skew (sign-off) | within 5% of the period of the mean | 41.3 ps at SS against 47.15 ps | lane sign-off run 02 | met |
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement, with scan flops | -1.9 ps with 8,777 scan flops | top_14 | met at placement |
 | top global route at placement | no overflow | 57 gcells over capacity, worst 112%, over the middle bank pair | top_14 | open |
-| insertion on clk, top counted flat | <= 595 ps | 660.8 ps mean at the top's registers at SS, lane registers up to 683.7 ps (estimated parasitics) | top_14 clock tree | open, in `signoff/pending` |
-| skew over the top's registers | <= 100 ps | 58.5 ps at SS (622.5 to 681.0 ps) | top_14 clock tree | met with estimated parasitics |
+| insertion on clk, top counted flat | <= 595 ps | 876.8 ps at SS at lane 0's registers, 637.0 ps at FF, skew 178.1 ps (660.8 ps mean at the top's registers before routing, run top_14) | `make impl-clock-top` on run top_15's route (87,241 violations) | open, in `signoff/pending` |
+| skew over the top's registers | <= 100 ps | 166.8 ps at SS (698.7 to 865.5 ps) after routing; 58.5 ps with estimated parasitics at the tree stage | `make top-report` on run top_15; top_14 clock tree | open |
 | top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
-| top routing | clean on M1 to M7 | global route 890 gcells over capacity (0.04% of the demand); SS setup -374.5 ps at global route on long unbuffered nets; detailed route stopped after three passes at 87,241 violations, not converging | top_14 (`runs/top_14.rst`) | open |
+| top routing | clean on M1 to M7 | 87,241 violations after three detailed-route passes, 87% in the strips; global route 890 gcells over capacity | top_15 (`runs/top_15.rst`) | open, in `signoff/pending` |
+| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -354.9 ps at SS (1,075 endpoints), hold -115.6 ps at FF (822 endpoints), on the unfinished route | top sign-off run 01 (commit e577e6d) | open, in `signoff/pending` |
+| top DRC, LVS, routing (sign-off) | clean | DRC 3 of 20 rule groups pass, LVS 481 shorts, routing 4 of 42 items | top sign-off run 01 | open, in `signoff/pending` |
+| top static IR at full load (sign-off) | <= 1.9% | VDD 7.36%, VSS 6.40% at a history bank | top sign-off run 01 | open, in `signoff/pending` |
+| top function, structure and equivalence (sign-off) | pass | design, bench, equiv, crossings pass; structure passes 7 of 7 once its allowances are listed | top sign-off run 01, `signoff run --only structure` at commit e577e6d | met |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
 | lane cells | about 24,000 (planned size 48,000, synthesized netlist at most 1.5 times that) | 44,074 synthesized | lane_13 | 84% over the estimate, under the limit |
 | top cells of its own | about 16,000 (planned size 32,000, synthesized netlist at most 1.5 times that) | 33,036 synthesized | synthesis at commit 7378b4c | twice the estimate, under the limit |
-| flops behind clock gates | >= 90% | lane 93.7%, top 91.4% | synthesis at 7378b4c | met at synthesis |
-| SLVT share of cells | <= 32% | lane 16.4%, top 21.2%, all 17.1% | `make impl-vt` on the run 12 lane at global route and the top_09 placement | met before routing |
+| flops behind clock gates | >= 90% | lane 93.69%, top 91.40%, all 93.28% of 49,509 | `make impl-gating` on `8_eco.odb` and run top_15's route | met |
+| SLVT share of cells | <= 32% | lane 16.3%, top 25.4%, all 17.9% of 247,402 cells | `make impl-vt` on `8_eco.odb` and run top_15's route | met |
 | SRAM clock lead at FF | >= 60 ps | lane 17 to 64 ps; top banks 71 to 88 ps (run 13) | lane_13, top_13 | open on the lane, in `signoff/pending` |
-| idle and one-lane power | <= 15% and <= 40% of full load | 15.3% and 39.1% (7.219 and 18.492 of 47.261 mW) on the final lane with the synthesized top | `make power` with the lane netlist of `8_eco.odb` | open for idle, in `signoff/pending` |
-| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power` with the lane netlist of `8_eco.odb` and the synthesized top | met on the final lane |
-| static IR drop (own check) | 1.9% top, 0.5% lane | lane 1.07% (fed at the top's M7 crossings, run 12); top 18.5% at an activity of 0.2 on the top_13 placement, not diagnosed | `make impl-ir` | open, in `signoff/pending` |
-| scan chains | flush without mismatch | lane: 4 chains, 10,183 flops, no mismatch on the final `8_eco.odb` | `make scan-flush-lane` | met on the lane, top open |
-| control outputs after reset | none unknown | lane: 8 control outputs, none unknown over 400 cycles on `8_eco.odb` | `make fourstate-lane` | met on the lane, top open |
+| idle and one-lane power | <= 15% and <= 40% of full load | 25.4% and 46.0% (14.637 and 26.488 of 57.575 mW) with the routed top of run top_15; 15.3% and 39.1% with the synthesized top | `make power` with the netlists of `7_route.odb` and `8_eco.odb` | open, in `signoff/pending` |
+| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power` with the netlists of `7_route.odb` and `8_eco.odb` | met |
+| static IR drop (own check) | 1.9% top, 0.5% lane | top 5.12% on VDD and 5.26% on VSS at the history banks, fed at the bumps; lane 0.82% | `make impl-ir` on run top_15's route and `8_eco.odb` | open, in `signoff/pending` |
+| flat timing with the lane netlists (own check) | setup and hold met in both modes at SS and FF | func SS setup -660.1 ps, func FF hold -92.1 ps, shift FF hold -40.6 ps; shift setup met | `make impl-flat-timing` on run top_15's route | open, in `signoff/pending` |
+| scan chains | flush without mismatch | lane: 4 chains, 10,183 flops; top: its 4 chains and the lanes' 16, no mismatch | `make scan-flush-lane`, `make scan-flush-top` on `8_eco.odb` and run top_15's route | met |
+| control outputs after reset | none unknown | lane: 8, top: 11 control outputs, none unknown over 400 cycles | `make fourstate-lane`, `make fourstate-top` on `8_eco.odb` and run top_15's route | met |
 | coverage | >= 90% of lines and branches | 100% and 100% on both levels, two argued exclusions | `make coverage` at commit 1fc51e1 | met, in CI |
 
 Every timing figure that passes through an SRAM rests on the kit's typical
 SRAM view and is an estimate.
 
-Known weaknesses, found by reasoning and not yet run: the lane's own RTL
-assertions are still held off by `rst_n` alone, so a top-level gate-level run
-that simulates the lane RTL from a random start could fire them as the top's
-did; the project's own lane final report (`make lane-report`) differs from
-sign-off's slack by up to 140 ps and is not used for any figure here; the
-ECO's clock-buffer upsizing (BUFx16f to BUFx24) did not lower the clock-pin
-slew on the evt_packet leaf, whose slew is set by its wire, so that miss needs
-a split leaf rather than a larger buffer; the top's route stage repairs setup at
-global route but, by default, not slew and capacitance, so long nets such as
+Known weaknesses, found by reasoning and not yet run: the project's own lane
+final report (`make lane-report`) differs from sign-off's slack by up to
+140 ps and is not used for any figure here; the ECO's clock-buffer upsizing
+(BUFx16f to BUFx24) did not lower the clock-pin slew on the evt_packet leaf,
+whose slew is set by its wire, so that miss needs a split leaf rather than a
+larger buffer; the top's route stage repairs setup at global route but, by
+default, not slew and capacitance, so long nets such as
 `u_regs/cfg_anchor_mask[1]` (one INVx4 to all four lanes, 152 fF) stay
-unbuffered (the optional repair, `ROUTE_REPAIR_DESIGN = 1`, left the worst
-slack at -372.6 ps after the second global route); the top's global route leaves its overflow over the middle bank
-pair, where the north and south channels meet the middle strip.
+unbuffered; the top's global route does not predict its detailed route (890
+gcells over capacity, against 87,241 violations concentrated in the strips),
+so a floorplan change for the top has to be judged at the first detailed-route
+pass rather than at global route; the top's clock tree above the clock gates
+runs in idle and sets the idle power share (run top_15).
 
 The cell counts are far above the plan's estimates with `LANE_BYTES` at 8.
 Setting it to 6 or 7 would cut the lane's examining logic but give 203 or
@@ -110,8 +125,10 @@ captured lane reports from the gated-share check. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit. Since the freeze, only assertions have changed (commits after
 7378b4c on `rec_clocks`, `rec_egress`, `rec_history`, `rec_ingress` and
-`rec_xbar`), for the failing gate-level runs of lane sign-off run 01;
-synthesis removes the registers that arm them.
+`rec_xbar`), for the failing gate-level runs of lane sign-off run 01, and
+in the lane's modules (commit 040bf56), for the failing gate-level runs of top
+sign-off run 01; synthesis ignores assertions, so nothing reads the registers
+that arm them and the netlists do not change.
 
 ## Tools
 
