@@ -140,6 +140,56 @@ clock tree runs in idle: 7.753 mW of clock power in the idle run against
 that, so the lanes' clock gates, the history banks' gates and the tree's
 trunk need a second look before the next routing attempt.
 
+Static IR, where the drop is
+----------------------------
+
+Sign-off's VDD voltages of the run (``ir/VDD.voltage.csv``), as the largest
+drop in each 25 um square, north at the top (mV; a dot is a square with no
+cell pin, most of them inside the lanes, whose own figure appears once at
+their centre):
+
+.. code-block:: text
+
+     225   14   16   20   21   21   18   17   17   16   15   19   21   20   16   14   10    9
+     200   17   25   31   29   32   30   30   28   27   27   30   30   30   24   25   10    9
+     175   17   17    .   18    .    .   18    .    .   22   21    .    .   14    8    8    8
+     150   14   15    .   15    .    .   18    .    .   20   17    .    .   14    8    8    9
+     125   10   25   31   30   34   33   32   31   29   29   32   34   33   27   27   11   10
+     100   10   15   20   20   21   20   19   19   18   16   21   21   21   17   16   12    9
+
+The standard cells in the two strips drop most (29 to 34 mV, 4.6 to 5.4%),
+the lanes 25 to 26 mV at their centres, and the history banks 39 to 46 mV at
+the single point where the analysis lumps each macro. Cells near the east and
+west edges drop 7 to 10 mV. The strips take their supply from their M1
+rails through the M5 and M6 straps of the channels, and the grid above them
+is shared with the lanes' feeds; which layer carries the drop was not
+examined.
+
+Gate-level runs and mutants after the fixes
+-------------------------------------------
+
+``signoff run signoff/rec_top.toml --only gatesim,mutants`` after the lane's
+assertions were armed (commit 040bf56), on the same route:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 599 s
+   PASS  mutants      2 of 2 items passed, 1155 s
+
+The lane's own function checks (``make function-lane``: lock, design, bench
+and mutants) pass after the change as well.
+
+The mutant check passes its bars, but five mutants survive, and none has a
+better test yet:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/lane_pack.sv:107: bit 35 of 'ref_entry[i]' inverted, in the logic of u_lane0.u_pack.g_ref[3].stay
+   survivor 16 (all): rtl/rec_clocks.sv:70: u_clocks.core_sync_n stuck at 1 in '~core_sync_n', in the logic of u_clocks.core_wait
+   survivor 30 (all): rtl/lane_pack.sv:243: u_lane3.u_pack.issue stuck at 0 in 'issue && lit_at_end', in the logic of u_lane3.u_pack.to_trailer
+   survivor 103 (control): rtl/lane_pack.sv:230: '!lit_at_end' stuck at 1, in the logic of u_lane3.u_pack.lit_known
+   survivor 105 (control): rtl/lane_verify.sv:226: u_lane1.u_verify.generation stuck at 1
+
 What was not run
 ----------------
 

@@ -102,7 +102,9 @@ unbuffered; the top's global route does not predict its detailed route (890
 gcells over capacity, against 87,241 violations concentrated in the strips),
 so a floorplan change for the top has to be judged at the first detailed-route
 pass rather than at global route; the top's clock tree above the clock gates
-runs in idle and sets the idle power share (run top_15).
+runs in idle and sets the idle power share (run top_15); five mutants survive
+the top's mutant check (listed in `runs/top_15.rst`) and have no better test
+yet.
 
 The cell counts are far above the plan's estimates with `LANE_BYTES` at 8.
 Setting it to 6 or 7 would cut the lane's examining logic but give 203 or
