@@ -70,7 +70,7 @@ started from.
 | top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -354.9 ps at SS (1,075 endpoints), hold -115.6 ps at FF (822 endpoints), on the unfinished route | top sign-off run 01 (commit e577e6d) | open, in `signoff/pending` |
 | top DRC, LVS, routing (sign-off) | clean | DRC 3 of 20 rule groups pass, LVS 481 shorts, routing 4 of 42 items | top sign-off run 01 | open, in `signoff/pending` |
 | top static IR at full load (sign-off) | <= 1.9% | VDD 7.36%, VSS 6.40% at a history bank | top sign-off run 01 | open, in `signoff/pending` |
-| top function, structure and equivalence (sign-off) | pass | design, bench, equiv, crossings pass; structure passes 7 of 7 once its allowances are listed | top sign-off run 01, `signoff run --only structure` at commit e577e6d | met |
+| top function, structure and equivalence (sign-off) | pass | design, bench, equiv, crossings pass; structure 7 of 7 once its allowances are listed; gatesim 24 of 24 and mutants 2 of 2 once the lane's assertions are armed | top sign-off run 01, `signoff run --only structure` at e577e6d and `--only gatesim,mutants` at 040bf56 | met |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
