@@ -51,6 +51,13 @@ between the 2 um macro halos), and they carry the crossbar, the registers at
 930 lane pins on each lane edge, and the east-west wires that do not go over
 the banks.
 
+The nets that the report names most, after VDD and VSS, are select nets of
+the bank read multiplexers and of the egress: ``g_pair[2].u_history/net17243``
+(a BUFx10 driving the A1 pins of 112 AO221 gates), ``u_egress/net15183`` (98
+AO221 gates) and ``u_egress/net15800`` (141 AO22 gates). Those gates sit in
+the strips, one for each data bit, so every bank's 256 read bits cross the
+strip to reach them.
+
 The global route did not show this. It ended with 890 gcells over capacity,
 0.04% of the demand, with no capacity held back on any layer. The strips'
 cell content at global route:
