@@ -8,7 +8,7 @@ patience = 4
 [vars]
 lane = "build/rec_lane"
 synth = "build/synth/rec_lane.v"
-final = "8_eco"
+final = "8_eco2"
 
 [[mode]]
 name = "func"

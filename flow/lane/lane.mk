@@ -80,8 +80,8 @@ $(LANE)/5_place.odb: $(LANE)/5_place.stamp
 $(LANE)/5_place.png: $(LANE)/5_place.odb flow/common/picture.py
 	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(LANE)/5_place.png.log
 
-# the lane's final database: the routed lane after its timing and electrical ECO
-LANE_FINAL := 8_eco
+# the lane's final database: the routed lane after its second ECO and threshold swap
+LANE_FINAL := 8_eco2
 
 # abstract for the top: LEF, and Liberty at SS and at FF, each in a session of its own
 # (written from the final database, with extracted parasitics)
@@ -265,6 +265,57 @@ lane-eco: $(LANE)/8_eco.odb $(LANE)/8_eco.png
 
 lane-spef: $(ECO_SPEF_DIR)/SS.spef
 
+# stage 8c: second ECO on the ECO database, with the sign-off command's parasitics of
+# 8_eco. eco2.tcl gives slow signal nets and slow clock leaves a copy of their driver for
+# the far half of the loads, repairs and routes globally; eco_route.tcl routes every
+# signal net in detail again; vt_swap.tcl then moves cells with setup slack to a higher
+# threshold on the routed result, which changes no wire.
+ECO2_SPEF_DIR ?= build/signoff/rec_lane_eco2_spef/parasitics
+# signal pins at this slew (ps, either corner) and register clock pins at this slew at SS
+ECO2_SLEW := 290
+ECO2_LEAF_SLEW := 60
+LANE_ECO2_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PADDING) $(ECO2_SLEW) $(ECO2_LEAF_SLEW) \
+  $(ECO_REROUTE_ALL) "$(FILL_CELLS)"
+
+$(ECO2_SPEF_DIR)/SS.spef $(ECO2_SPEF_DIR)/FF.spef &: $(LANE)/8_eco.odb
+	signoff run signoff/rec_lane.toml --only parasitics -D lane=$(LANE) -D final=8_eco \
+	  --out $(patsubst %/,%,$(dir $(ECO2_SPEF_DIR)))
+	@test -f $(ECO2_SPEF_DIR)/SS.spef -a -f $(ECO2_SPEF_DIR)/FF.spef || { echo "eco2: no parasitics in $(ECO2_SPEF_DIR)"; exit 1; }
+
+$(LANE)/8_eco2.stamp: FORCE $(LANE)/8_eco.odb $(ECO2_SPEF_DIR)/SS.spef $(ECO2_SPEF_DIR)/FF.spef
+	@$(STAMP) $@ $(LANE)/8_eco.odb $(ECO2_SPEF_DIR)/SS.spef $(ECO2_SPEF_DIR)/FF.spef flow/lane/eco2.tcl \
+	  flow/lane/corners.tcl $(LANE_SDC_ALL) -- $(LANE_ECO2_SETTINGS)
+
+$(LANE)/8_eco2_grt.odb: $(LANE)/8_eco2.stamp | libs
+	IN_ODB=$(LANE)/8_eco.odb OUT_ODB=$@.tmp SPEF_DIR=$(ECO2_SPEF_DIR) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PADDING=$(ECO_PADDING) \
+	  ECO2_SLEW=$(ECO2_SLEW) ECO2_LEAF_SLEW=$(ECO2_LEAF_SLEW) THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) \
+	  $(BE_OPENROAD) flow/lane/eco2.tcl 2>&1 | tee $(LANE)/8_eco2.log
+	mv $@.tmp $@
+
+$(LANE)/8_eco2_route.odb: $(LANE)/8_eco2_grt.odb flow/lane/eco_route.tcl
+	rm -f $(LANE)/8_eco2_nets.txt
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  IN_ODB=$(LANE)/8_eco2_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(LANE)/8_eco2_nets.txt ROUND=$$round \
+	    ROUND_LOG=$(LANE)/8_eco2_route_$$round.drt.log ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) FILL_CELLS="$(FILL_CELLS)" \
+	    THREADS=$(BE_THREADS) $(BE_OPENROAD) flow/lane/eco_route.tcl > $(LANE)/8_eco2_route_$$round.log 2>&1; status=$$?; \
+	  tail -n 5 $(LANE)/8_eco2_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then echo "eco2: detailed routing round $$round failed"; exit 1; fi; \
+	done; test -f $@.tmp || { echo "eco2: no clean round in $(ECO_ROUTE_ROUNDS)"; exit 1; }
+	mv $@.def $(LANE)/8_eco2_route.def
+	mv $@.tmp $@
+
+# threshold swap on the routed ECO database, to the margin of the leakage recovery below
+$(LANE)/8_eco2.odb: $(LANE)/8_eco2_route.odb flow/common/vt_swap.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
+	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(VT_MARGIN) THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) \
+	  $(BE_OPENROAD) flow/common/vt_swap.tcl 2>&1 | tee $(LANE)/8_eco2_vt.log
+	mv $@.def $(LANE)/8_eco2.def
+	mv $@.tmp $@
+
+.PHONY: lane-eco2
+lane-eco2: $(LANE)/8_eco2.odb $(LANE)/8_eco2.png
+
 # stage 9: GDS from the routed DEF, with the kit's cell layouts; the SRAMs have none and stay black boxes
 LANE_CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 
@@ -291,7 +342,7 @@ $(LANE)/8_final.txt: $(LANE)/$(LANE_FINAL).odb flow/lane/final.tcl flow/lane/cor
 	cat $@
 
 # leakage recovery: cells with setup slack move to a higher threshold on the routed lane
-# (not yet in the sign-off chain, and so far run only on a clock-tree database)
+# (the final database takes its swap in stage 8c; this target swaps the routed lane without the ECOs)
 VT_MARGIN := 20
 $(LANE)/8_vt.odb: $(LANE)/8_route.odb flow/common/vt_swap.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
 	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(VT_MARGIN) THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) \
