@@ -11,26 +11,26 @@ registers. The design targets ASAP7 at 1.06 GHz (943 ps) at the SS corner.
 
 ![routed lane partition](runs/lane_route.png)
 
-The picture is the lane after its routed ECO (lane ECO attempt 5, `8_eco.odb`):
-staging SRAMs on the west side, output SRAMs on the east side, the two index
-SRAMs in the upper middle, and every port on the south edge, which faces the
-history in the top. The routed top of run top_15 is in `runs/top_route.png`
+The picture is the lane after its second ECO (`8_eco2.odb`): staging SRAMs
+on the west side, output SRAMs on the east side, the two index SRAMs in the
+upper middle, and every port on the south edge, which faces the history in
+the top. The routed top of run top_15 is in `runs/top_route.png`
 (cells only), and the places of its detailed-route violations in
 `runs/top_15_violations.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size,
-placed, given their clock trees and routed to GDS, and each level has had a
-full sign-off run.
+The design is **not signed off**: the lane is, the top is not. Both levels
+are synthesized at full size, placed, given their clock trees and routed to
+GDS, and each level has had a full sign-off run.
 
-The lane is routed clean after a scripted ECO on the routed database
-(`make lane-eco`, `runs/lane_eco.rst`). Its second full sign-off run
-(`runs/signoff_lane_02.rst`) meets setup and hold in both modes at every
-corner and passes 24 checks, among them DRC, LVS, equivalence, routing, IR,
-power, bench, gatesim and mutants. It fails electrical (slew 1.8 ps over the
-limit at SS on two rerouted nets) and clocks (65.0 ps clock-pin slew at TT on
-one leaf, against 60 ps).
+The lane is **signed off** (SIGNOFF PASS, lane sign-off run 03,
+`runs/signoff_lane_03.rst`, 27 checks pass). It was routed, repaired by a
+scripted ECO on the routed database (`make lane-eco`, `runs/lane_eco.rst`),
+and then by a second one that splits slow loads and clock leaves, routes every
+signal net again and swaps cells with setup slack to a higher threshold
+(`make lane-eco2`, `runs/lane_eco2.rst`). Its margins are small: SS setup
++5.7 ps, FF hold +3.2 ps.
 
 The top's detailed route does not converge on the current floorplan. The
 route stage stops after three passes with 87,241 violations, 87% of them in
@@ -52,15 +52,15 @@ started from.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock, lane, placed SS func | 943 ps, slack >= -47 ps at placement | +68.7 ps | lane_13 (commit a1e6d93) | met at placement |
-| lane detailed route | clean on M1 to M6 | 0 violations, filled, GDS written, after the ECO's full reroute | lane ECO attempt 5 (commit 539c8aa) | met |
-| lane, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | SS setup +9.3 ps, FF hold +3.2 ps | lane sign-off run 02 | met |
-| lane electrical (sign-off) | slew, capacitance and fanout within limits, a buffer at each port | slew 321.8 ps at SS, 336.5 ps at FF against 320 ps on 26 pins of two nets; ports buffered | lane sign-off run 02 | open, in `signoff/pending` |
-| clock pin slew at TT (lane sign-off) | <= 60 ps | 65.0 ps on 11 of 10,183 pins, one leaf | lane sign-off run 02 | open, in `signoff/pending` |
-| lane gate-level runs | bench passes on the synthesized and final netlists | 24 of 24 | lane sign-off run 02 | met |
-| lane DRC, LVS, equivalence, routing | clean | all pass | lane sign-off run 02 | met |
-| lane static IR at full load (sign-off) | <= 0.5% | VDD 0.429%, VSS 0.471% at 25.06 mW | lane sign-off run 02 | met |
-| lane clock insertion and skew (own check, extracted) | <= 595 ps, <= 100 ps | SS 384.9 ps, 69.3 ps; FF 239.8 ps, 52.6 ps | `make impl-clock-lane` on `8_eco.odb` | met |
-| lane port-register skew (sign-off) | within 5% of the period of the mean | 41.3 ps at SS against 47.15 ps | lane sign-off run 02 | met |
+| lane detailed route | clean on M1 to M6 | 0 violations, filled, GDS written, after the second ECO's full reroute | lane ECO 2 (commit 1af5d67) | met |
+| lane, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | SS setup +5.7 ps, FF hold +3.2 ps | lane sign-off run 03 | met |
+| lane electrical (sign-off) | slew, capacitance and fanout within limits, a buffer at each port | worst slew 313.1 ps at FF against 320 ps; ports buffered | lane sign-off run 03 (slew from the unrecorded run in `runs/lane_eco2.rst`) | met |
+| clock pin slew at TT (lane sign-off) | <= 60 ps | 48.9 ps at register clock pins; the own check, which reads every clock network pin, 85.2 ps at an SRAM clock repeater input | lane sign-off run 03; `make impl-clock-lane` on `8_eco2.odb` | met in sign-off, own check open |
+| lane gate-level runs | bench passes on the synthesized and final netlists | 24 of 24 | lane sign-off run 03 | met |
+| lane DRC, LVS, equivalence, routing | clean | all pass | lane sign-off run 03 | met |
+| lane static IR at full load (sign-off) | <= 0.5% | VDD 0.409%, VSS 0.451% at 23.57 mW | lane sign-off run 03 | met |
+| lane clock insertion and skew (own check, extracted) | <= 595 ps, <= 100 ps | SS 371.7 ps, 55.9 ps; FF 225.3 ps, 38.0 ps | `make impl-clock-lane` on `8_eco2.odb` | met |
+| lane port-register skew (sign-off) | within 5% of the period of the mean | 27.5 ps at SS against 47.15 ps | lane sign-off run 03 | met |
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement, with scan flops | -1.9 ps with 8,777 scan flops | top_14 | met at placement |
 | top global route at placement | no overflow | 57 gcells over capacity, worst 112%, over the middle bank pair | top_14 | open |
 | insertion on clk, top counted flat | <= 595 ps | 876.8 ps at SS at lane 0's registers, 637.0 ps at FF, skew 178.1 ps (660.8 ps mean at the top's registers before routing, run top_14) | `make impl-clock-top` on run top_15's route (87,241 violations) | open, in `signoff/pending` |
@@ -76,15 +76,15 @@ started from.
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
 | lane cells | about 24,000 (planned size 48,000, synthesized netlist at most 1.5 times that) | 44,074 synthesized | lane_13 | 84% over the estimate, under the limit |
 | top cells of its own | about 16,000 (planned size 32,000, synthesized netlist at most 1.5 times that) | 33,036 synthesized | synthesis at commit 7378b4c | twice the estimate, under the limit |
-| flops behind clock gates | >= 90% | lane 93.69%, top 91.40%, all 93.28% of 49,509 | `make impl-gating` on `8_eco.odb` and run top_15's route | met |
-| SLVT share of cells | <= 32% | lane 16.3%, top 25.4%, all 17.9% of 247,402 cells | `make impl-vt` on `8_eco.odb` and run top_15's route | met |
+| flops behind clock gates | >= 90% | lane 93.69%, top 91.40%, all 93.28% of 49,509 | `make impl-gating` on `8_eco2.odb` and run top_15's route | met |
+| SLVT share of cells | <= 32% | lane 3.2%, top 25.4%, all 7.2% of 247,722 cells | `make impl-vt` on `8_eco2.odb` and run top_15's route | met |
 | SRAM clock lead at FF | >= 60 ps | lane 17 to 64 ps; top banks 71 to 88 ps (run 13) | lane_13, top_13 | open on the lane, in `signoff/pending` |
-| idle and one-lane power | <= 15% and <= 40% of full load | 25.4% and 46.0% (14.637 and 26.488 of 57.575 mW) with the routed top of run top_15; 15.3% and 39.1% with the synthesized top | `make power` with the netlists of `7_route.odb` and `8_eco.odb` | open, in `signoff/pending` |
-| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power` with the netlists of `7_route.odb` and `8_eco.odb` | met |
-| static IR drop (own check) | 1.9% top, 0.5% lane | top 5.12% on VDD and 5.26% on VSS at the history banks, fed at the bumps; lane 0.82% | `make impl-ir` on run top_15's route and `8_eco.odb` | open, in `signoff/pending` |
+| idle and one-lane power | <= 15% and <= 40% of full load | 21.7% and 43.5% (11.323 and 22.651 of 52.094 mW) with the routed top of run top_15; 9.3% and 35.1% with the synthesized top | `make power` with the netlists of `7_route.odb` and `8_eco2.odb` | open, in `signoff/pending` |
+| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power` with the netlists of `7_route.odb` and `8_eco2.odb` | met |
+| static IR drop (own check) | 1.9% top, 0.5% lane | top 5.12% on VDD and 5.26% on VSS at the history banks, fed at the bumps; lane 0.80% | `make impl-ir` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
 | flat timing with the lane netlists (own check) | setup and hold met in both modes at SS and FF | func SS setup -660.1 ps, func FF hold -92.1 ps, shift FF hold -40.6 ps; shift setup met | `make impl-flat-timing` on run top_15's route | open, in `signoff/pending` |
-| scan chains | flush without mismatch | lane: 4 chains, 10,183 flops; top: its 4 chains and the lanes' 16, no mismatch | `make scan-flush-lane`, `make scan-flush-top` on `8_eco.odb` and run top_15's route | met |
-| control outputs after reset | none unknown | lane: 8, top: 11 control outputs, none unknown over 400 cycles | `make fourstate-lane`, `make fourstate-top` on `8_eco.odb` and run top_15's route | met |
+| scan chains | flush without mismatch | lane: 4 chains, 10,183 flops; top: its 4 chains and the lanes' 16, no mismatch | `make scan-flush-lane`, `make scan-flush-top` on `8_eco2.odb` and run top_15's route | met |
+| control outputs after reset | none unknown | lane: 8, top: 11 control outputs, none unknown over 400 cycles | `make fourstate-lane`, `make fourstate-top` on `8_eco2.odb` and run top_15's route | met |
 | coverage | >= 90% of lines and branches | 100% and 100% on both levels, two argued exclusions | `make coverage` at commit 1fc51e1 | met, in CI |
 
 Every timing figure that passes through an SRAM rests on the kit's typical
@@ -147,7 +147,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and, for
 | `make -j4 ci` | the test command of CI: sign-off's lock, design, bench and mutant checks on both levels, coverage, the lane through placement with its gate, floorplan check and early sign-off, and the top's early sign-off on its netlist |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make coverage` | line and branch coverage of both levels from the twelve runs, failing below 90% |
-| `make lane-cts`, `make lane-route`, `make lane-eco`, `make lane-gds`, `make lane-abstract` | the lane's scan stitching and clock tree, routing, the timing and electrical ECO on the routed lane, GDS and hand-off views |
+| `make lane-cts`, `make lane-route`, `make lane-eco`, `make lane-eco2`, `make lane-gds`, `make lane-abstract` | the lane's scan stitching and clock tree, routing, the two ECOs on the routed lane (the second with its threshold swap), GDS and hand-off views |
 | `make top-place` | the top through placement on the lane's abstract |
 | `make top-scan top-stitch top-cts top-route top-report top-gds top-views` | the top's back end after placement |
 | `make scan-flush-lane`, `make fourstate-lane` (and `-top`) | the scan flush and the four-state reset simulation on netlists written from the databases |
