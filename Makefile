@@ -95,7 +95,7 @@ signoff-top: signoff-lane top-route top-report top-gds top-views
 	signoff run signoff/rec_top.toml --out build/signoff/rec_top -j $(SIGNOFF_JOBS) --record
 
 signoff-checks: signoff-top
-	$(MAKE) -k --no-print-directory impl-checks power scan-flush-lane scan-flush-top fourstate-lane fourstate-top
+	$(MAKE) -k --no-print-directory impl-checks power-final scan-flush-lane scan-flush-top fourstate-lane fourstate-top
 
 -include flow/top/top.mk
 -include model/model.mk

@@ -21,7 +21,7 @@ build/power/rec_lane_%.v: FORCE
 	IN_ODB=$(POWER_LANE_ODB) OUT_NETLIST=$@ openroad -no_init -no_splash -threads 2 -exit scripts/power_write_netlist.tcl
 
 # gate-level runs: bench verdict, SRAM enables and a SAIF file for each run
-.PHONY: power-sim power-report power-check power
+.PHONY: power-sim power-report power-check power power-final
 power-sim: | $(SS_LIBS)
 	TOP_NETLIST=$(POWER_TOP_NETLIST) LANE_NETLIST=$(POWER_LANE_NETLIST) POWER_BUILD=$(POWER_BUILD) \
 	GATE_SIM_OUT=$(POWER_OUT) GATE_SIM_PLUSARGS="$(POWER_PLUSARGS)" POWER_CYCLES=$(POWER_CYCLES) \
@@ -44,3 +44,17 @@ power:
 	$(MAKE) power-sim
 	$(MAKE) power-report
 	$(MAKE) power-check
+
+# the same runs on the final netlists, written from the routed databases; the
+# databases are read as files and never made here
+POWER_FINAL := build/power/final
+power-final:
+	@test -f build/rec_top/7_route.odb -a -f build/rec_lane/$(LANE_FINAL).odb || { echo "power: a final database is missing, build both levels first"; exit 1; }
+	@mkdir -p $(POWER_FINAL)
+	IN_ODB=build/rec_top/7_route.odb OUT_NETLIST=$(POWER_FINAL)/rec_top_final.v \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/power_write_netlist.tcl
+	IN_ODB=build/rec_lane/$(LANE_FINAL).odb OUT_NETLIST=$(POWER_FINAL)/rec_lane_final.v \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/power_write_netlist.tcl
+	$(MAKE) --no-print-directory power POWER_TOP_NETLIST=$(POWER_FINAL)/rec_top_final.v \
+	  POWER_LANE_NETLIST=$(POWER_FINAL)/rec_lane_final.v POWER_BUILD=$(POWER_FINAL)/runs
+

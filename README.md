@@ -152,7 +152,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and, for
 | `make top-scan top-stitch top-cts top-route top-report top-gds top-views` | the top's back end after placement |
 | `make scan-flush-lane`, `make fourstate-lane` (and `-top`) | the scan flush and the four-state reset simulation on netlists written from the databases |
 | `make impl-checks` | utilization, SLVT share, gated share, insertion and skew, static IR and flat timing |
-| `make power` | gate-level idle, one-lane and workload runs, their power ratios and the SRAM enable check |
+| `make power`, `make power-final` | gate-level idle, one-lane and workload runs, their power ratios and the SRAM enable check, on the synthesized netlists or on netlists written from both final databases |
 | `make model` | the Murphi models (not in CI) |
 
 ## Layout of the repository
