@@ -43,8 +43,10 @@ at FF), electrical, clocks and IR (7.36% at a history bank). Its structure,
 gatesim and mutant failures had other causes, which are fixed or explained in
 that record. Every miss is listed in `signoff/pending` with its figure.
 
-CI (`make -j4 ci`) passed from a clean clone at commit 2ac6ecd in 17 min 17 s
-(and before at ba70ee0, 28586a4 and 6259fa3). The table gives each target against the figure
+CI (`make -j4 ci`) passed from a clean clone at commit bfc7c2a in 17 min 13 s
+(and before at 409b45f, 2ac6ecd, ba70ee0, 28586a4 and 6259fa3). At 6689072 it
+failed its coverage step, because the assertion arming had moved two excluded
+lines; the exclusions follow them since 32cd43c. The table gives each target against the figure
 measured so far, with the run that made it; runs are recorded in `runs/` and
 listed in `runs/runs.csv`. Each run's record names the commit or the run it
 started from.
@@ -79,8 +81,8 @@ started from.
 | flops behind clock gates | >= 90% | lane 93.69%, top 91.40%, all 93.28% of 49,509 | `make impl-gating` on `8_eco2.odb` and run top_15's route | met |
 | SLVT share of cells | <= 32% | lane 3.2%, top 25.4%, all 7.2% of 247,722 cells | `make impl-vt` on `8_eco2.odb` and run top_15's route | met |
 | SRAM clock lead at FF | >= 60 ps | lane 17 to 64 ps; top banks 71 to 88 ps (run 13) | lane_13, top_13 | open on the lane, in `signoff/pending` |
-| idle and one-lane power | <= 15% and <= 40% of full load | 21.7% and 43.5% (11.323 and 22.651 of 52.094 mW) with the routed top of run top_15; 9.3% and 35.1% with the synthesized top | `make power` with the netlists of `7_route.odb` and `8_eco2.odb` | open, in `signoff/pending` |
-| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power` with the netlists of `7_route.odb` and `8_eco2.odb` | met |
+| idle and one-lane power | <= 15% and <= 40% of full load | 21.7% and 43.5% (11.323 and 22.651 of 52.094 mW) with the routed top of run top_15; 9.3% and 35.1% with the synthesized top | `make power-final` (the netlists of `7_route.odb` and `8_eco2.odb`) | open, in `signoff/pending` |
+| SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power-final` (the netlists of `7_route.odb` and `8_eco2.odb`) | met |
 | static IR drop (own check) | 1.9% top, 0.5% lane | top 5.12% on VDD and 5.26% on VSS at the history banks, fed at the bumps; lane 0.80% | `make impl-ir` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
 | flat timing with the lane netlists (own check) | setup and hold met in both modes at SS and FF | func SS setup -666.0 ps, func FF hold -92.9 ps, shift FF hold -40.6 ps; shift setup met | `make impl-flat-timing` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
 | scan chains | flush without mismatch | lane: 4 chains, 10,183 flops; top: its 4 chains and the lanes' 16, no mismatch | `make scan-flush-lane`, `make scan-flush-top` on `8_eco2.odb` and run top_15's route | met |
