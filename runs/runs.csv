@@ -37,3 +37,4 @@ top_14,2026-12-25,rec_top,detailed route from the repaired global route (stopped
 top_15,2026-12-26,rec_top,detailed route stopped after three passes then fill and GDS (87241 violations),-354.9,-71835.4,-115.6,890,87241,7136.9,n/a
 top_16,2026-12-26,rec_top,trial at placement density 0.35 (stopped at global route: 7828 gcells over),-2822.7,-1609159.1,-711.2,7828,n/a,n/a,n/a
 lane_eco2,2026-12-26,rec_lane,second ECO: load and clock-leaf splits full detailed route (0 violations) and Vt swap; lane sign-off run 03 SIGNOFF PASS,5.7,0.0,3.2,0,0,7660.97,n/a
+top_15,2026-12-26,rec_top,top sign-off run 02 on the route of top_15 with the final lane (SIGNOFF OPEN),-366.3,n/a,-110.0,890,87241,7136.9,n/a

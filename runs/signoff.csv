@@ -30,12 +30,12 @@ rec_top,core_area_um2,144485
 rec_top,die_area_um2,146150
 rec_top,excepted_endpoints,18
 rec_top,exceptions,10
-rec_top,hold_slack_ns,-0.115612
+rec_top,hold_slack_ns,-0.110008
 rec_top,max_delays_ns,0.943
 rec_top,multicycles,3
 rec_top,period_ns,0.943
-rec_top,power_mw,165.046
-rec_top,setup_slack_ns,-0.354934
+rec_top,power_mw,159.082
+rec_top,setup_slack_ns,-0.366345
 rec_top,synth_cells,33203
 rec_top,timed_endpoints,42842
 rec_top,wire_length_um,1.20749e+06

@@ -35,13 +35,16 @@ signal net again and swaps cells with setup slack to a higher threshold
 The top's detailed route does not converge on the current floorplan. The
 route stage stops after three passes with 87,241 violations, 87% of them in
 the two 12 um strips between the lanes and the bank row, and goes on to fill,
-GDS and views (run top_15, `runs/top_15.rst`). The top's first full sign-off
-run on that route (`runs/signoff_top_01.rst`) passes 18 checks, among them
-design, equivalence, crossings, placement, grid, power and bench, and fails
-routing, LVS (481 shorts), DRC, slack (setup -354.9 ps at SS, hold -115.6 ps
-at FF), electrical, clocks and IR (7.36% at a history bank). Its structure,
-gatesim and mutant failures had other causes, which are fixed or explained in
-that record. Every miss is listed in `signoff/pending` with its figure.
+GDS and views (run top_15, `runs/top_15.rst`). The top's second full sign-off
+run on that route, with the final lane (`runs/signoff_top_02.rst`), ends
+SIGNOFF OPEN: 21 checks pass, among them design, equivalence, structure,
+crossings, placement, grid, power, bench, gatesim and mutants, and routing,
+LVS (481 shorts), DRC, slack (setup -366.3 ps at SS, hold -110.0 ps at FF),
+electrical, clocks and IR (7.28% at a history bank) fail, each on the pending
+list with its figure. The first run (`runs/signoff_top_01.rst`) found the
+structure, gatesim and mutant failures that are fixed since. A trial at a
+lower placement density (`runs/top_16_density.rst`) overflowed the global
+route and was stopped.
 
 CI (`make -j4 ci`) passed from a clean clone at commit bfc7c2a in 17 min 13 s
 (and before at 409b45f, 2ac6ecd, ba70ee0, 28586a4 and 6259fa3). At 6689072 it
@@ -69,10 +72,10 @@ started from.
 | skew over the top's registers | <= 100 ps | 166.8 ps at SS (698.7 to 865.5 ps) after routing; 58.5 ps with estimated parasitics at the tree stage | `make top-report` on run top_15; top_14 clock tree | open |
 | top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
 | top routing | clean on M1 to M7 | 87,241 violations after three detailed-route passes, 87% in the strips; global route 890 gcells over capacity | top_15 (`runs/top_15.rst`) | open, in `signoff/pending` |
-| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -354.9 ps at SS (1,075 endpoints), hold -115.6 ps at FF (822 endpoints), on the unfinished route | top sign-off run 01 (commit e577e6d) | open, in `signoff/pending` |
-| top DRC, LVS, routing (sign-off) | clean | DRC 3 of 20 rule groups pass, LVS 481 shorts, routing 4 of 42 items | top sign-off run 01 | open, in `signoff/pending` |
-| top static IR at full load (sign-off) | <= 1.9% | VDD 7.36%, VSS 6.40% at a history bank | top sign-off run 01 | open, in `signoff/pending` |
-| top function, structure and equivalence (sign-off) | pass | design, bench, equiv, crossings pass; structure 7 of 7 once its allowances are listed; gatesim 24 of 24 and mutants 2 of 2 once the lane's assertions are armed | top sign-off run 01, `signoff run --only structure` at e577e6d and `--only gatesim,mutants` at 040bf56 | met |
+| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -366.3 ps at SS (1,127 endpoints), hold -110.0 ps at FF (783 endpoints), on the unfinished route | top sign-off run 02 (commit bfc7c2a) | open, in `signoff/pending` |
+| top DRC, LVS, routing (sign-off) | clean | DRC 3 of 20 rule groups pass, LVS 481 shorts, routing 4 of 42 items | top sign-off runs 01 and 02 | open, in `signoff/pending` |
+| top static IR at full load (sign-off) | <= 1.9% | VDD 7.28%, VSS 6.35% at a history bank, 159.08 mW | top sign-off run 02 | open, in `signoff/pending` |
+| top function, structure and equivalence (sign-off) | pass | design, bench, equiv, structure, crossings, gatesim 24 of 24, mutants 2 of 2 | top sign-off run 02 | met |
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s | bench `+test=literal` at commit 7378b4c | met in RTL simulation |
 | lane outline | 1.6:1, 54% starting utilization | 190.5 x 119.1 um, 53.4% placed | lane_13 | met |
 | top outline, channels and strips | channels at most 12 um | 417.0 x 350.5 um, 12 um | top_11 | met |
