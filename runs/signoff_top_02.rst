@@ -5,7 +5,8 @@ The second full ``signoff run signoff/rec_top.toml --record`` judged the same
 routed top as run 01 (run top_15, 87,241 detailed-route violations) with the
 final lane: the lane's views, netlist and GDS of ``8_eco2.odb``, the top's
 GDS merged again with that lane GDS, the structure allowances of commit
-e577e6d and the lane's armed assertions of commit 040bf56. It ran on 4 jobs
+e577e6d and the lane's armed assertions of commit 040bf56, with the
+configuration and pending list of commit 1af5d67. It ran on 4 jobs
 and took 75 minutes, drc most of it.
 
 .. code-block:: text

@@ -72,7 +72,7 @@ started from.
 | skew over the top's registers | <= 100 ps | 166.8 ps at SS (698.7 to 865.5 ps) after routing; 58.5 ps with estimated parasitics at the tree stage | `make top-report` on run top_15; top_14 clock tree | open |
 | top hold buffers | as few as the tree allows | 2,433 (FF hold -80.9 to +4.4 ps) | top_14 | |
 | top routing | clean on M1 to M7 | 87,241 violations after three detailed-route passes, 87% in the strips; global route 890 gcells over capacity | top_15 (`runs/top_15.rst`) | open, in `signoff/pending` |
-| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -366.3 ps at SS (1,127 endpoints), hold -110.0 ps at FF (783 endpoints), on the unfinished route | top sign-off run 02 (commit bfc7c2a) | open, in `signoff/pending` |
+| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -366.3 ps at SS (1,127 endpoints), hold -110.0 ps at FF (783 endpoints), on the unfinished route | top sign-off run 02 (configuration of commit 1af5d67) | open, in `signoff/pending` |
 | top DRC, LVS, routing (sign-off) | clean | DRC 3 of 20 rule groups pass, LVS 481 shorts, routing 4 of 42 items | top sign-off runs 01 and 02 | open, in `signoff/pending` |
 | top static IR at full load (sign-off) | <= 1.9% | VDD 7.28%, VSS 6.35% at a history bank, 159.08 mW | top sign-off run 02 | open, in `signoff/pending` |
 | top function, structure and equivalence (sign-off) | pass | design, bench, equiv, structure, crossings, gatesim 24 of 24, mutants 2 of 2 | top sign-off run 02 | met |
