@@ -90,7 +90,7 @@ started from.
 | flat timing with the lane netlists (own check) | setup and hold met in both modes at SS and FF | func SS setup -666.0 ps, func FF hold -92.9 ps, shift FF hold -40.6 ps; shift setup met | `make impl-flat-timing` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
 | scan chains | flush without mismatch | lane: 4 chains, 10,183 flops; top: its 4 chains and the lanes' 16, no mismatch | `make scan-flush-lane`, `make scan-flush-top` on `8_eco2.odb` and run top_15's route | met |
 | control outputs after reset | none unknown | lane: 8, top: 11 control outputs, none unknown over 400 cycles | `make fourstate-lane`, `make fourstate-top` on `8_eco2.odb` and run top_15's route | met |
-| coverage | >= 90% of lines and branches | 100% and 100% on both levels, two argued exclusions | `make coverage` at commit 1fc51e1 | met, in CI |
+| coverage | >= 90% of lines and branches | 100% and 100% on both levels, two argued exclusions | `make coverage` in CI at commit bfc7c2a | met, in CI |
 
 Every timing figure that passes through an SRAM rests on the kit's typical
 SRAM view and is an estimate.
@@ -118,7 +118,7 @@ size comes mostly from verification (two byte aligners and the candidate
 queue, about 12,800 cells) and packing (about 11,500 cells); the top's from
 the egress FIFO and order table and the crossbar's response registers.
 
-Sign-off's function checks pass on both levels with mutants in CI at commits
+Sign-off's function checks pass on both levels with mutants in CI at commits bfc7c2a,
 6259fa3 and 28586a4: the bench on RTL (15 of 15 items each), mutants 90% and 90% of the
 control set on `rec_top`, 86.7% and 90% on `rec_lane`, against bars of 85%
 and 70%.
