@@ -143,9 +143,26 @@ The power runs used the routed top's netlist (``make power`` with
 ``POWER_TOP_NETLIST`` written from ``7_route.odb``) and the final lane's.
 Against the synthesized top (idle 15.3%), the share rose because the top's
 clock tree runs in idle: 7.753 mW of clock power in the idle run against
-0.532 mW before the tree. Only the clock buffers above the gates can cause
-that, so the lanes' clock gates, the history banks' gates and the tree's
-trunk need a second look before the next routing attempt.
+0.532 mW before the tree. A power report by instance on the idle run's
+activity (``report_power -instances`` on every buffer, inverter and clock
+gate, with the netlists and SAIF of ``make power-final``) names the cause:
+
+==========================================  ======  =========
+cells                                       count   idle power
+==========================================  ======  =========
+``clock_delay_buffer_*`` of the top's tree  1,864   5.253 mW
+top clock leaves (``clkbuf_leaf_*``)        347     0.967 mW
+other top tree buffers (``clkbuf_*``)       470     0.614 mW
+clock buffers inside the four lanes         3,912   0.441 mW
+==========================================  ======  =========
+
+The tree stage balances the top's 172 register groups by putting delay
+buffers in series ahead of the early groups, up to the latest group at
+664 ps (``cts: groups end at 656.4 to 674.9 ps after 1817 delay buffers``).
+Those chains sit above the clock gates and toggle in every cycle, so they
+cost 5.3 mW in idle, and they are also why the top's mean insertion is near
+its latest group rather than its earliest. A tree that reaches the west
+column sooner would need far fewer of them.
 
 Static IR, where the drop is
 ----------------------------

@@ -106,8 +106,9 @@ default, not slew and capacitance, so long nets such as
 unbuffered; the top's global route does not predict its detailed route (890
 gcells over capacity, against 87,241 violations concentrated in the strips),
 so a floorplan change for the top has to be judged at the first detailed-route
-pass rather than at global route; the top's clock tree above the clock gates
-runs in idle and sets the idle power share (run top_15); five mutants survive
+pass rather than at global route; the top's tree balances its register groups with
+1,864 delay buffers above the clock gates, which run in idle and take 5.3 mW
+of the idle run's power (run top_15); five mutants survive
 the top's mutant check (listed in `runs/top_15.rst`) and have no better test
 yet.
 
