@@ -95,22 +95,30 @@ started from.
 Every timing figure that passes through an SRAM rests on the kit's typical
 SRAM view and is an estimate.
 
-Known weaknesses, found by reasoning and not yet run: the project's own lane
-final report (`make lane-report`) differs from sign-off's slack by up to
-140 ps and is not used for any figure here; the ECO's clock-buffer upsizing
-(BUFx16f to BUFx24) did not lower the clock-pin slew on the evt_packet leaf,
-whose slew is set by its wire, so that miss needs a split leaf rather than a
-larger buffer; the top's route stage repairs setup at global route but, by
-default, not slew and capacitance, so long nets such as
-`u_regs/cfg_anchor_mask[1]` (one INVx4 to all four lanes, 152 fF) stay
-unbuffered; the top's global route does not predict its detailed route (890
-gcells over capacity, against 87,241 violations concentrated in the strips),
-so a floorplan change for the top has to be judged at the first detailed-route
-pass rather than at global route; the top's tree balances its register groups with
-1,864 delay buffers above the clock gates, which run in idle and take 5.3 mW
-of the idle run's power (run top_15); five mutants survive
-the top's mutant check (listed in `runs/top_15.rst`) and have no better test
-yet.
+Known weaknesses:
+
+- The project's own lane final report (`make lane-report`) differs from
+  sign-off's slack (SS setup 94.8 ps against +5.7 ps on `8_eco2`) and is not
+  used for any figure here. Its cause was not looked into.
+- The lane's margins are thin: SS setup +5.7 ps, FF hold +3.2 ps, and 6.9 ps
+  of slew on one pin (`runs/lane_eco2.rst`).
+- The 12 nets that the second lane ECO added were renamed in its databases
+  after the route, because their first names broke the SPEF annotation. The
+  corrected script, run again from `8_eco.odb`, gives the same globally
+  routed database (`runs/lane_eco2.rst`).
+- The top's route stage repairs setup at global route but, by default, not
+  slew and capacitance, so long nets such as `u_regs/cfg_anchor_mask[1]`
+  (one INVx4 to all four lanes, 152 fF) stay unbuffered.
+- The top's global route does not predict its detailed route (890 gcells over
+  capacity, against 87,241 violations in the strips). A floorplan change for
+  the top has to be judged at the first detailed-route pass.
+- The top's tree balances its register groups with 1,864 delay buffers above
+  the clock gates. They run in idle and take 5.3 mW of the idle run's power
+  (run top_15).
+- Five mutants survive the top's mutant check (listed in `runs/top_15.rst`)
+  and have no better test yet.
+- `make signoff` has not been run end to end from a clean checkout. Its
+  stages were run one at a time through make.
 
 The cell counts are far above the plan's estimates with `LANE_BYTES` at 8.
 Setting it to 6 or 7 would cut the lane's examining logic but give 203 or
