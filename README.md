@@ -86,7 +86,7 @@ started from.
 | SRAM clock lead at FF | >= 60 ps | lane 17 to 64 ps; top banks 71 to 88 ps (run 13) | lane_13, top_13 | open on the lane, in `signoff/pending` |
 | idle and one-lane power | <= 15% and <= 40% of full load | 21.7% and 43.5% (11.323 and 22.651 of 52.094 mW) with the routed top of run top_15; 9.3% and 35.1% with the synthesized top | `make power-final` (the netlists of `7_route.odb` and `8_eco2.odb`) | open, in `signoff/pending` |
 | SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power-final` (the netlists of `7_route.odb` and `8_eco2.odb`) | met |
-| static IR drop (own check) | 1.9% top, 0.5% lane | top 5.12% on VDD and 5.26% on VSS at the history banks, fed at the bumps; lane 0.80% | `make impl-ir` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
+| static IR drop (own check) | 1.9% top, 0.5% lane | top 5.09% on VDD and 5.22% on VSS at the history banks, fed at the bumps; lane 0.80% | `make impl-ir` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
 | flat timing with the lane netlists (own check) | setup and hold met in both modes at SS and FF | func SS setup -666.0 ps, func FF hold -92.9 ps, shift FF hold -40.6 ps; shift setup met | `make impl-flat-timing` on run top_15's route and `8_eco2.odb` | open, in `signoff/pending` |
 | scan chains | flush without mismatch | lane: 4 chains, 10,183 flops; top: its 4 chains and the lanes' 16, no mismatch | `make scan-flush-lane`, `make scan-flush-top` on `8_eco2.odb` and run top_15's route | met |
 | control outputs after reset | none unknown | lane: 8, top: 11 control outputs, none unknown over 400 cycles | `make fourstate-lane`, `make fourstate-top` on `8_eco2.odb` and run top_15's route | met |
