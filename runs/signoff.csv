@@ -14,8 +14,8 @@ rec_lane,excepted_endpoints,0
 rec_lane,exceptions,4
 rec_lane,hold_slack_ns,0.002549
 rec_lane,period_ns,0.943
-rec_lane,power_mw,23.5832
-rec_lane,setup_slack_ns,-0.050113
+rec_lane,power_mw,23.5847
+rec_lane,setup_slack_ns,0.010329
 rec_lane,synth_cells,42117
 rec_lane,timed_endpoints,40876
 rec_lane,wire_length_um,382514

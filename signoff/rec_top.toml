@@ -2,10 +2,12 @@ include = "signoff/rec_top.limits.toml"
 design = "designs/rec_top.json"
 patience = 3
 
-# the hardened lane's views (make lane-abstract writes them at SS, TT and FF)
+# The top is built and judged on the committed lane views in views/rec_lane. make
+# lane-abstract rebuilds them from the lane's final database in build/rec_lane, and
+# [[rebuilt]] holds the two sets equal. The GDS is always the rebuilt one.
 [vars]
 lane = "build/rec_lane"
-lane_typical = "build/rec_lane"
+views = "views/rec_lane"
 
 [[mode]]
 name = "func"
@@ -30,9 +32,25 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rec_lane"
-lef = "$lane/rec_lane.lef"
+lef = "$views/rec_lane.lef"
 gds = "$lane/rec_lane.gds"
-lib = { slow = "$lane/rec_lane_SS.lib", typical = "$lane_typical/rec_lane_TT.lib", fast = "$lane/rec_lane_FF.lib" }
+lib = { slow = "$views/rec_lane_SS.lib", typical = "$views/rec_lane_TT.lib", fast = "$views/rec_lane_FF.lib" }
+
+[[rebuilt]]
+committed = "$views/rec_lane.lef"
+built = "$lane/rec_lane.lef"
+
+[[rebuilt]]
+committed = "$views/rec_lane_SS.lib"
+built = "$lane/rec_lane_SS.lib"
+
+[[rebuilt]]
+committed = "$views/rec_lane_TT.lib"
+built = "$lane/rec_lane_TT.lib"
+
+[[rebuilt]]
+committed = "$views/rec_lane_FF.lib"
+built = "$lane/rec_lane_FF.lib"
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -169,6 +169,7 @@ say "[dict size $scan_only] scan-only buffers and inverters kept"
 # like any other (clock-to-output from Q, setup time at D).
 set swap_flops [expr {[info exists ::env(VT_SWAP_FLOPS)] ? $::env(VT_SWAP_FLOPS) : 1}]
 set candidates {}
+set eligible {}
 set kept {block 0 physical 0 clock 0 gate 0 tie 0 scan 0 flop 0 rvt 0 fixed 0}
 foreach cell [get_cells -hierarchical *] {
   set inst [sta::sta_to_db_inst $cell]
@@ -195,10 +196,6 @@ foreach cell [get_cells -hierarchical *] {
     dict incr kept tie
     continue
   }
-  if {$flavour eq "R"} {
-    dict incr kept rvt
-    continue
-  }
   if {[dict exists $scan_only $name]} {
     dict incr kept scan
     continue
@@ -223,7 +220,14 @@ foreach cell [get_cells -hierarchical *] {
     dict incr kept clock
     continue
   }
-  lappend candidates $name
+  # every cell that passes the filters above may take a lower flavour in the repair
+  # below; only those below RVT are candidates for the leakage swap
+  lappend eligible $name
+  if {$flavour eq "R"} {
+    dict incr kept rvt
+  } else {
+    lappend candidates $name
+  }
   set ::sta_cell($name) $cell
   set ::cell_inst($name) $inst
   set ::cell_base($name) $base
@@ -371,6 +375,118 @@ foreach name $short {
 }
 refresh_parasitics
 say "[llength $short] swapped cells restored for hold"
+
+# Threshold repair (VT_REPAIR = 1): on a routed database the swap changes no wire, so a
+# setup or slew miss left by the route can be repaired here without routing again. Every
+# eligible cell on a path below VT_REPAIR_MARGIN at SS steps down one flavour (R to L, L to
+# SL), round by round, and the drivers of pins over a slew or capacitance limit step down
+# likewise. A cell stepped down that then misses FF hold (func or shift) by more than
+# before steps back and is not tried again. Misses that no step can reach are named.
+if {[info exists ::env(VT_REPAIR)] && $::env(VT_REPAIR)} {
+  set repair_margin [expr {[info exists ::env(VT_REPAIR_MARGIN)] ? $::env(VT_REPAIR_MARGIN) : 5}]
+  set eligible_set {}
+  foreach name $eligible {
+    dict set eligible_set $name 1
+  }
+  set stepped {}
+  proc step_down {name} {
+    set next [dict get {R L L SL SL {}} $::cell_flavour($name)]
+    if {$next eq "" || ![set_flavour $name $next]} {
+      return 0
+    }
+    dict set ::swapped $name 1
+    dict set ::stepped $name 1
+    return 1
+  }
+  # slew and capacitance violators' drivers, from the check report as above
+  proc limit_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
+      }
+    }
+    return [dict keys $drivers]
+  }
+  # a stepped cell on a path below this FF hold slack (ps) steps back
+  set hold_floor_repair [expr {[info exists ::env(VT_REPAIR_HOLD_FLOOR)] ? $::env(VT_REPAIR_HOLD_FLOOR) : 1}]
+  set held {}
+  for {set round 1} {$round <= 6} {incr round} {
+    set chosen {}
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $repair_margin -sort_by_slack]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+        if {[dict exists $eligible_set $name] && ![dict exists $held $name]} {
+          dict set chosen $name 1
+        }
+      }
+    }
+    foreach name [limit_drivers] {
+      if {[dict exists $eligible_set $name] && ![dict exists $held $name]} {
+        dict set chosen $name 1
+      }
+    }
+    set moved 0
+    foreach name [dict keys $chosen] {
+      incr moved [step_down $name]
+    }
+    # step back what now misses FF hold, func and shift
+    set short {}
+    foreach mode {func shift} {
+      if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 [get_ports scan_en]
+        unset_case_analysis [get_ports test_mode]
+      }
+      foreach name [dict keys $stepped] {
+        if {$::cell_flavour($name) eq $::cell_original($name)} {
+          continue
+        }
+        foreach pin [get_pins -of_objects $::sta_cell($name)] {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $hold_floor_repair} {
+            dict set short $name 1
+            break
+          }
+        }
+      }
+      if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+      }
+    }
+    foreach name [dict keys $short] {
+      set_flavour $name [dict get $higher $::cell_flavour($name)]
+      dict set held $name 1
+    }
+    say [format "repair round %d: %d paths below %s ps, %d cells stepped down, %d stepped back for hold, SS setup %.1f ps, %d slew and capacitance violations" \
+      $round [llength $paths] $repair_margin $moved [dict size $short] [sta::time_sta_ui [sta::worst_slack_scene $ss max]] \
+      [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+    if {$moved == 0} {
+      break
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    say [format "repair: still missing: %s at %.1f ps" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+  foreach name [limit_drivers] {
+    say "repair: still over a slew or capacitance limit: net driven by $name ($::cell_flavour($name))"
+  }
+}
 
 # tally the swaps by original and final flavour
 set moves {}

@@ -128,6 +128,11 @@ lane-scan: $(LANE)/4_scan.odb
 lane-place: $(LANE)/5_place.odb $(LANE)/5_place.png
 lane-abstract: $(LANE)/rec_lane.lef $(LANE)/rec_lane_SS.lib $(LANE)/rec_lane_TT.lib $(LANE)/rec_lane_FF.lib
 
+# copy the rebuilt views over the committed ones that the top reads (after a lane sign-off)
+.PHONY: lane-views-update
+lane-views-update: lane-abstract
+	cp $(LANE)/rec_lane.lef $(LANE)/rec_lane_SS.lib $(LANE)/rec_lane_TT.lib $(LANE)/rec_lane_FF.lib views/rec_lane/
+
 # hold the placed lane to the floorplan and scan plan
 lane-check: $(LANE)/5_place.odb
 	IN_ODB=$< FLOORPLAN_ODB=$(LANE)/2_floorplan.odb FLOORPLAN_LOG=$(LANE)/2_floorplan.log \
@@ -314,9 +319,14 @@ $(LANE)/8_eco2_route.odb: $(LANE)/8_eco2_grt.odb flow/lane/eco_route.tcl
 	mv $@.def $(LANE)/8_eco2_route.def
 	mv $@.tmp $@
 
-# threshold swap on the routed ECO database, to the margin of the leakage recovery below
+# Threshold swap on the routed ECO database, to the margin of the leakage recovery below,
+# then threshold repair: cells on paths below VT_REPAIR_MARGIN at SS, and drivers over a
+# slew limit, step down a flavour. Neither changes a wire, so the route stays as it is.
+# (The second ECO's full reroute moved its repaired paths: runs/lane_15.rst.)
+VT_REPAIR_MARGIN := 5
 $(LANE)/8_eco2.odb: $(LANE)/8_eco2_route.odb flow/common/vt_swap.tcl flow/lane/corners.tcl $(LANE_SDC_ALL) | libs
-	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(VT_MARGIN) THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) \
+	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(VT_MARGIN) VT_REPAIR=1 VT_REPAIR_MARGIN=$(VT_REPAIR_MARGIN) \
+	  THREADS=$(BE_THREADS) $(LANE_CORNER_ENV) \
 	  $(BE_OPENROAD) flow/common/vt_swap.tcl 2>&1 | tee $(LANE)/8_eco2_vt.log
 	mv $@.def $(LANE)/8_eco2.def
 	mv $@.tmp $@

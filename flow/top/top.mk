@@ -3,10 +3,11 @@
 TOP_BUILD ?= build/rec_top
 TOP_NETLIST ?= build/synth/rec_top.v
 
-# lane views: the routed lane's when it has written them, else those of the lane with its
-# clock tree, else the placed lane's, else a provisional abstract. They are read as files, not made here, so the lane is built first
-# by its own targets.
-LANE_VIEWS ?= $(firstword $(patsubst %/rec_lane.lef,%,$(wildcard build/rec_lane/rec_lane.lef build/rec_lane/cts/rec_lane.lef build/rec_lane/placed/rec_lane.lef)) $(TOP_BUILD)/lane)
+# lane views: the committed abstract and Liberty of the signed-off lane (views/rec_lane,
+# which the top's sign-off compares with the ones that the lane's flow rebuilds), else the
+# routed lane's, else those of the lane with its clock tree, else the placed lane's, else a
+# provisional abstract. They are read as files, not made here.
+LANE_VIEWS ?= $(firstword $(patsubst %/rec_lane.lef,%,$(wildcard views/rec_lane/rec_lane.lef build/rec_lane/rec_lane.lef build/rec_lane/cts/rec_lane.lef build/rec_lane/placed/rec_lane.lef)) $(TOP_BUILD)/lane)
 LANE_LEF ?= $(LANE_VIEWS)/rec_lane.lef
 LANE_LIB_SS ?= $(LANE_VIEWS)/rec_lane_SS.lib
 

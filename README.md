@@ -29,17 +29,19 @@ after the freeze whose reason is the strips' routing in top run 15). The
 lane was taken through its flow again with the new interface in its frozen
 outline (run lane_14, `runs/lane_14.rst`): placed at +53.1 ps, routed clean,
 repaired by both ECOs on the routed database with a clean full reroute
-after each, and swapped to higher thresholds. Lane sign-off run 04
-(`runs/signoff_lane_04.rst`) ends SIGNOFF FAIL with 26 checks passing and
-two open: setup misses by 50.1 ps at SS on 14 endpoints into the output
-SRAM's write data, and 21 pins reach up to 334.5 ps of slew against 320 ps at
-the inputs of the second ECO's split buffers. The second ECO's full reroute
-moved the paths that it had repaired (the first ECO's database missed by
-9.4 ps at one endpoint). Both misses are in `signoff/pending`, and the
-half-row lane is **not signed off**. Its own checks pass: clock slew at TT
-53.4 ps at every clock network pin (85.2 ps on the whole-row lane),
-insertion 319.1 ps and skew 73.0 ps at SS, the scan flush and the four-state
-reset simulation.
+after each. The second ECO's reroute moved the paths that it had repaired,
+so the threshold stage now ends with a repair that only swaps thresholds and
+changes no wire (run lane_15, `runs/lane_15.rst`): 39 cells stepped down,
+and setup went from -50.1 to +10.3 ps at SS with no slew miss left. The
+**lane is signed off**: lane sign-off run 05 (`runs/signoff_lane_05.rst`)
+ends SIGNOFF PASS with all 28 checks passing, setup +10.3 ps at SS and hold
++2.5 ps at FF. Its views (LEF and Liberty at SS, TT and FF) are committed
+in `views/rec_lane`, the top reads them, and the top's sign-off lists them
+under `[[rebuilt]]` (`signoff run signoff/rec_top.toml --only rebuilt`
+passed on them). The lane's own checks pass on lane_14's database, which
+differs only in 39 cells' thresholds: clock slew at TT 53.4 ps at every
+clock network pin, insertion 319.1 ps and skew 73.0 ps at SS, the scan
+flush and the four-state reset simulation.
 
 The top is **open**. With half-row reads and the logic placed by region
 (`flow/top/regions.py`), the strips fell to 43 to 59% of their tracks and M6
@@ -99,13 +101,14 @@ come from databases with whole-row reads, which the next runs replace.
 | lane outline | 1.6:1, 54% starting utilization; die area 22,350 to 23,020 um2 (goal) | 190.5 x 119.1 um, 22,684 um2, 51.8% placed | lane_14 (commit 285296c) | met |
 | core clock, lane, placed SS func | 943 ps, slack >= -47 ps at placement | +53.1 ps | lane_14 | met at placement |
 | lane detailed route | clean on M1 to M6 | 0 violations after the route (seven passes) and after the first ECO's full reroute (eight passes) | lane_14 | met |
-| lane, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | SS setup -50.1 ps (14 endpoints), FF hold +2.5 ps | lane sign-off run 04 (lane_14, commit 0d184db) | open, in `signoff/pending` |
-| lane electrical (sign-off) | slew, capacitance and fanout within limits | slew up to 334.5 ps on 21 pins against 320 ps | lane sign-off run 04 | open, in `signoff/pending` |
-| lane DRC, LVS, equivalence, routing, gate-level runs, mutants (sign-off) | clean, 24 of 24 gate-level items | all pass | lane sign-off run 04 | met |
-| lane static IR at full load (sign-off) | <= 0.5% | 0.484% at 23.58 mW | lane sign-off run 04 | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane sign-off run 05 (lane_15) | met |
+| lane, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | SS setup +10.3 ps, FF hold +2.5 ps | lane sign-off run 05 (lane_15) | met |
+| lane electrical (sign-off) | slew, capacitance and fanout within limits | all 13 items pass | lane sign-off run 05 | met |
+| lane DRC, LVS, equivalence, routing, gate-level runs, mutants (sign-off) | clean, 24 of 24 gate-level items | all pass | lane sign-off run 05 | met |
+| lane static IR at full load (sign-off) | <= 0.5% | 0.484% at 23.58 mW | lane sign-off run 05 | met |
 | clock slew at every clock network pin, lane (own check) | <= 60 ps at TT, built at SS | 53.4 ps, none of 12,188 pins over; register clock pins 43.8 ps in sign-off | `make impl-clock-lane` on lane_14; lane sign-off run 04 | met |
 | lane clock insertion and skew (own check, extracted) | <= 595 ps, <= 100 ps | SS 319.1 ps and 73.0 ps, FF 199.4 ps and 41.0 ps | `make impl-clock-lane` on lane_14 | met |
-| lane port-register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | 24.9 ps | lane sign-off run 04 | met |
+| lane port-register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | 24.9 ps | lane sign-off run 04 (clock unchanged in run 05) | met |
 | lane SRAM clock lead at FF | >= 30 ps (the specification's lane SRAM rule) | 52.5 to 80.0 ps, and FF hold met on all 1,182 timed SRAM inputs | lane sign-off run 03 (old interface), `runs/lane_clock_reconcile.rst` | met |
 | top outline | die area <= 148,400 um2 (goal), channels at most 12 um | 417.0 x 350.5 um, 146,150 um2, 12 um | top_23 | met |
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -8.3 ps | top_23 (commit 85e5734) | met at placement |
@@ -138,10 +141,9 @@ SRAM view and is an estimate.
 
 Known weaknesses:
 
-- The half-row lane misses setup by 50.1 ps and slew on 21 pins after its
-  second ECO (lane sign-off run 04): each full reroute of the ECO stages
-  moves the paths that the stage repaired, so an ECO that routes only what it
-  touches is needed.
+- The lane's hold slack at FF is +2.5 ps (lane sign-off run 05), a thin
+  margin, and its setup slack +10.3 ps rests on a threshold repair of 39
+  cells after the last route.
 - The top's first detailed-route pass does not converge in either layout
   tried (runs 20 and 23), though its global route has no overflow and its
   strips meet the track budget. The global route does not predict the
@@ -163,9 +165,8 @@ Known weaknesses:
   with whole-row reads (`runs/power_ir_loads.rst`), and the own IR check
   carries clocks at full rate at every load, so its per-load figures are
   upper bounds.
-- The top's sign-off configuration names no `[[rebuilt]]` lane views yet,
-  because the top has not been closed on any lane view; `make views` and
-  `make views-check` ran on the whole-row databases.
+- The top has not been closed on the committed lane views yet, and `make
+  views` and `make views-check` ran on the whole-row databases.
 - `make signoff` has not been run end to end from a clean checkout. Its
   stages were run one at a time through make, in separate checkouts of the
   commits named in the records.
