@@ -554,6 +554,16 @@ gather chain in the access cycle. Each request uses its lane's chain for one
 cycle, so a lane can be granted in every cycle, and the response register
 beside the lane is 128 bits wide.
 
+A bank stores a row with its halves interleaved bit by bit: bit ``i`` of
+the lower half (bytes 0 to 15) on data pin ``2i`` and bit ``i`` of the upper
+half on pin ``2i + 1``. The bank's read pins stand 0.144 um apart along its
+pin edge, so the two bits between which the half select chooses leave on
+neighbouring pins, where with the halves stored in order they would stand
+128 pins (18.4 um) apart and every select would need a north-south wire of
+that length in the pin channel. The order is internal to ``rec_history``:
+rows are written whole and read whole or by half, and no other unit or
+interface sees it.
+
 The read round trip without contention is counted below by the clock edge at
 which each register captures, from the lane's request register.
 
@@ -1040,10 +1050,8 @@ Top
 ~~~
 
 The top routes on M1 to M7. Its outline follows the lane's. The table below
-derives it for the smallest lane outline, about 360 x 315 um. With the lane
-at the outline that its synthesized cells need at 54% (190.512 x 119.070 um),
-the same derivation gives 417.024 x 350.460 um, with a bank row of the same
-320 um, centred with about 36 um at each end.
+derives it for the lane's outline at the size that its synthesized cells need
+at 54% (190.512 x 119.070 um), which gives 417.024 x 350.460 um.
 
 ::
 
@@ -1062,17 +1070,21 @@ the same derivation gives 417.024 x 350.460 um, with a bank row of the same
 ===========================  ================================================
 dimension                    derivation
 ===========================  ================================================
-width 360 um                 12 um west column + 162 um lane + 12 um channel
-                             + 162 um lane + 12 um east column
-height about 315 um          2 x 101.25 um lanes + 2 x 12 um strips + 84 um
-                             bank row + 2 x 2.16 um edge rows
-bank row 320 um              four pairs of 2 x 33.25 um banks across a 12 um
-                             pin channel (78.5 um each) with 2 um between the
-                             pairs' backs, centred with 8 um at each end
+width 417.024 um             12 um west column + 190.512 um lane + 12 um
+                             channel + 190.512 um lane + 12 um east column
+height 350.460 um            2 x 119.07 um lanes + 2 x 12 um strips + 84 um
+                             bank row + 2 x 2.16 um edge rows, on the row grid
+bank row 340 um              four pairs of 2 x 33.25 um banks across a 17 um
+                             pin channel (83.5 um each) with 2 um between the
+                             pairs' backs, with 44 um at the west end beside
+                             the stream pins and 9 um at the east end. The
+                             pin channels were 12 um up to top run 23, where
+                             they held 75% of the first detailed-route pass's
+                             violations and the east end stood empty at 29 um
 ===========================  ================================================
 
 The history banks form one east-west row across the middle as four facing
-pairs (MY, then R0), so each pair's pin edges meet across its 12 um channel.
+pairs (MY, then R0), so each pair's pin edges meet across its 17 um channel.
 The north lanes are placed R0 and the south lanes MX, so every lane's port
 edge faces the bank row across a 12 um strip. The strips hold the crossbar's
 request and response registers beside each lane's history ports, and the

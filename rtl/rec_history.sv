@@ -44,6 +44,7 @@ module rec_history
   logic [BANKS-1:0]              select_half;
   logic [BANKS-1:0][BEAT_W-1:0]  bank_data;
   logic [BANKS-1:0][HALF_W-1:0]  half_data;
+  logic [BEAT_W-1:0]             stored_data;
 
   // select the bank of the appended row
   always_comb begin
@@ -97,6 +98,19 @@ module rec_history
     end
   end
 
+  // A bank stores a row with its halves interleaved bit by bit: bit i of the
+  // lower half on pin 2i and bit i of the upper half on pin 2i+1. The two bits
+  // between which a read selects then leave the bank on neighbouring pins,
+  // 0.144 um apart, rather than 128 pins (18.4 um) apart, so the half select
+  // needs no north-south wire along the pin channel. The order inside a bank
+  // is seen nowhere else: rows are written and read whole or by half.
+  always_comb begin
+    for (int i = 0; i < HALF_W; i++) begin
+      stored_data[2 * i]     = append_data[i];
+      stored_data[2 * i + 1] = append_data[HALF_W + i];
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rec_sram_256x256 u_bank (
       .clk       (clk),
@@ -105,7 +119,7 @@ module rec_history
       .ce        (bank_ce[b]),
       .we        (bank_we[b]),
       .addr      (bank_address[b]),
-      .wdata     (append_data),
+      .wdata     (stored_data),
       .rdata     (bank_data[b])
     );
   end
@@ -113,7 +127,9 @@ module rec_history
   // take the named half of each bank's row
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      half_data[b] = select_half[b] ? bank_data[b][HALF_W +: HALF_W] : bank_data[b][0 +: HALF_W];
+      for (int i = 0; i < HALF_W; i++) begin
+        half_data[b][i] = select_half[b] ? bank_data[b][2 * i + 1] : bank_data[b][2 * i];
+      end
     end
   end
 

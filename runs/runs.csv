@@ -45,3 +45,5 @@ top_19,2026-12-26,rec_top,scripted trunk tree on run 15's placement (tree stage 
 top_23,2026-12-26,rec_top,trunk tree and padded read selects: first detailed-route pass (84704 violations; 75% of the markers in the pin channels),-152.7,-27855.0,-200.5,0,84704,n/a,n/a
 lane_14,2026-12-26,rec_lane,half-row lane: place; route (0 violations in seven passes); first ECO (0 violations); sign-off on 8_eco missed setup by 9.4 ps and hold by 1.3 ps at one endpoint each,-9.4,-9.4,-1.3,0,0,6621.7,40447
 lane_15,2026-12-26,rec_lane,threshold repair on the routed lane_14 database (39 cells to a lower threshold; no wire changed); lane sign-off run 05 SIGNOFF PASS,10.3,0.0,2.5,0,0,7411.1,48353
+top_24,2026-12-26,rec_top,pin channels of 17 um (stopped by a machine restart in the first detailed-route pass; 23405 violations at 30% against run 23's 26542),-96.7,n/a,n/a,0,n/a,n/a,n/a
+top_25,2026-12-26,rec_top,interleaved bank halves and the trunk rule kept through routing: three detailed-route passes (50163 26074 23404 violations; 91% in the pin channels),-63.3,-308.3,-166.2,0,23404,n/a,n/a

@@ -59,9 +59,9 @@ GATE_TAP_BUFFER := BUFx4f_ASAP7_75t_$(TOP_CLOCK_TAG)
 LEAF_REACH := 20
 BALANCE_ROUNDS := 6
 # the arrival that the neighbours build to, and the lane's register span behind its clk pin
-# (SS and FF, from the lane's own clock check)
+# (SS and FF, from the half-row lane's own clock check in its final report, run lane_14)
 PORT_CLOCK_ARRIVAL := 545
-LANE_CLOCK_SPAN := SS 315.8 371.7 FF 187.3 225.3
+LANE_CLOCK_SPAN := SS 246.1 319.1 FF 158.4 199.4
 TOP_SRAM_CLOCK_LEAD := 65
 TOP_SRAM_GATE_CELL := ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 TOP_SRAM_GATE_CLEARANCE := 3.5
@@ -88,16 +88,20 @@ TOP_ROUTE_THREADS := 10
 # hardened lanes, and a quarter held back on M2 to M7 (the lane's setting) left 134,739
 # gcell overflows after two rounds on run 14's tree, against 5,674 with none.
 TOP_ROUTE_ADJUSTMENT := 0
-# The detailed route does not converge on this floorplan (run top_15: 117,385, 89,471 and
-# 87,241 violations in the first three passes, mostly in the strips beside the lanes), so the
-# stage stops after three passes and goes on to fill, GDS and sign-off with the violations listed.
-TOP_ROUTE_ITERATIONS := 2
+# The detailed route stops after at most 21 passes (0 to 20) and goes on to fill, GDS and
+# sign-off with any violations left listed. Up to run top_25 it stopped after three passes,
+# since none converged (top_15: 117,385, 89,471 and 87,241; top_25: 50,163, 26,074, 23,404).
+TOP_ROUTE_ITERATIONS := 20
 # The incremental global route after repair ran over 75 minutes in maze routing (run top_14),
 # so the whole design is routed globally again instead.
 TOP_GRT_AFTER_REPAIR := full
 TOP_ROUTE_CONGESTION_ITERATIONS := 20
+# The trunk's rule keeps its 0.16 um width through routing, with the 0.072 um spacing that
+# M6 and M7 ask of wide wires in place of the tree's 0.144 um.
+TOP_TRUNK_ROUTE_SPACING := 0.072
 TOP_FILL_CELLS := $(FILL_CELLS)
-TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_GRT_AFTER_REPAIR) $(TOP_ROUTE_CONGESTION_ITERATIONS) "$(TOP_FILL_CELLS)" $(TOP_TREE_SETTINGS) $(TOP_CTS_SETTINGS)
+TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_GRT_AFTER_REPAIR) $(TOP_ROUTE_CONGESTION_ITERATIONS) \
+  $(TOP_TRUNK_ROUTE_SPACING) "$(TOP_FILL_CELLS)" $(TOP_TREE_SETTINGS) $(TOP_CTS_SETTINGS)
 
 TOP_CORNER_ENV = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" SRAM_LIB=$(TOP_SRAM_LIB) \
   LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_FF=$(LANE_LIB_FF) LANE_LIB_TT=$(LANE_LIB_TT) SDC_FUNC=$(TOP_SDC_FUNC) \
@@ -177,7 +181,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	IN_ODB=$(TOP_BUILD)/6_cts.odb OUT_ODB=$@.tmp GRT_ODB=$(TOP_BUILD)/7_grt.odb REPORT=$(TOP_BUILD)/reports/7_route \
 	  CORNERS="SS FF" HOLD_REPAIR=0 $(TOP_CORNER_ENV) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  GRT_AFTER_REPAIR=$(TOP_GRT_AFTER_REPAIR) \
-	  ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) \
+	  ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) TRUNK_ROUTE_SPACING=$(TOP_TRUNK_ROUTE_SPACING) \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
 	mv $@.def $(TOP_BUILD)/7_route.def
 	mv $@.tmp $@

@@ -60,7 +60,10 @@ row_h = 0.27
 column = 12.0
 channel = 12.0
 strip = 12.0
-pin_channel = 12.0
+# The pin channels take the width that the east row end had spare: at 12 um they held
+# 75% of the first detailed-route pass's violations, 1,024 bank pins and 1,313 select
+# cells each (top run 23), with a row end of 29 um east of the row left empty.
+pin_channel = 17.0
 back_gap = 2.0
 edge = 8 * row_h
 die_w = 2 * column + 2 * lane_w + channel
@@ -116,8 +119,12 @@ row_y0 = bank_y
 row_y1 = bank_y + bank_h
 south_strip = (south_y + lane_h, row_y0)
 north_strip = (row_y1, north_y)
+east_end = die_w - column - banks[7].getBBox().xMax() / dbu
 print(f"floorplan: bank row y {row_y0:.3f} to {row_y1:.3f}, strips {row_y0 - south_strip[0]:.3f} and "
-      f"{north_strip[1] - row_y1:.3f} um, row ends {banks[0].getBBox().xMin() / dbu - column:.3f} um")
+      f"{north_strip[1] - row_y1:.3f} um, row ends {banks[0].getBBox().xMin() / dbu - column:.3f} and "
+      f"{east_end:.3f} um, pin channels {pin_channel} um")
+if east_end < 4.0:
+    sys.exit(f"floorplan: the east row end is {east_end:.3f} um, less than the banks' halo and a tap")
 
 # place pins
 tech_db = design.getTech().getDB().getTech()

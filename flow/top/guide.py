@@ -163,7 +163,10 @@ for bank in banks:
     box = bank.getBBox()
     faces_east = bank.getOrient() == "MY"
     edge_x = (box.xMax() if faces_east else box.xMin()) / dbu
-    window = (edge_x, row_y0, edge_x + 12.0, row_y1) if faces_east else (edge_x - 12.0, row_y0, edge_x, row_y1)
+    # the window is the whole pin channel, up to the facing bank of the pair
+    partner = [b for b in banks if b is not bank and b.getName().startswith(owner_name + "/")][0].getBBox()
+    channel_w = (partner.xMin() - box.xMax()) / dbu if faces_east else (box.xMin() - partner.xMax()) / dbu
+    window = (edge_x, row_y0, edge_x + channel_w, row_y1) if faces_east else (edge_x - channel_w, row_y0, edge_x, row_y1)
     mine = []
     for (array_owner, _), bits in arrays.items():
         width = len(bits) // share

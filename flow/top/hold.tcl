@@ -30,7 +30,9 @@ unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 $test_inputs
 
 # legalize and connect the supplies of the new cells
-detailed_placement
+# A repeater that the repair puts on a wire over the middle of a lane is up to 220 rows
+# from the nearest row, past the legalizer's default reach of 100 (DPL-0036 in top run 24).
+detailed_placement -max_displacement {500 240}
 optimize_mirroring
 check_placement -verbose
 global_connect

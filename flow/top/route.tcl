@@ -1,10 +1,11 @@
 # rec_top routing
 
 # With RESUME = 1 the stage starts again from its globally routed database, and with
-# RESUME = droute from its detailed route, for the steps after it.
+# RESUME = droute from its detailed route, for the steps after it. RESUME = more starts
+# from the detailed route as well and routes ROUTE_ITERATIONS more passes on its wires.
 set resume [expr {[info exists ::env(RESUME)] ? $::env(RESUME) : 0}]
 set report $::env(REPORT)
-if {$resume eq "droute"} {
+if {$resume eq "droute" || $resume eq "more"} {
   read_db $report.droute.odb
 } elseif {$resume} {
   read_db $::env(GRT_ODB)
@@ -15,16 +16,42 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 
 if {$resume eq "0"} {
-  # take the tree's non-default rules off the clock nets: with them, a congested global route
-  # gives up the rules a few nets at a time, each after a full round of overflow iterations
-  set ndr_nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+  # Take the tree builder's rules off its own nets and keep the trunk's. The builder puts a
+  # rule of twice the spacing on 240 nets of the local trees, and with those on, a congested
+  # global route gives rules up a net at a time, each after a full round of congestion
+  # iterations, or stops on GRT-0228.
+  set block [ord::get_db_block]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  set trunk_nets 0
+  set builder_nets 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    if {$rule eq $trunk_rule} {
+      incr trunk_nets
+    } else {
       $net setNonDefaultRule NULL
-      incr ndr_nets
+      incr builder_nets
     }
   }
-  puts "route: non-default rules taken off $ndr_nets nets"
+  puts "route: trunk rule kept on $trunk_nets nets, builder rules taken off $builder_nets nets"
+
+  # Narrow the trunk's spacing to the one the layers ask of wide wires, so that a trunk wire
+  # takes three tracks in the global route rather than four. With four, the router gave up the
+  # rule on two trunk nets in two rounds of congestion iterations. With three it still gives it
+  # up on clock_trunk_2_out (GRT-0273) after the first round, but only in its own cost: the
+  # net keeps the rule in the database, so the estimate and the detailed route use its width.
+  if {$trunk_rule ne "NULL"} {
+    set tech [[ord::get_db] getTech]
+    foreach layer [$tech getLayers] {
+      set layer_rule [$trunk_rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+        $layer_rule setSpacing [expr {round($::env(TRUNK_ROUTE_SPACING) * [$block getDbUnitsPerMicron])}]
+      }
+    }
+  }
 
   # route globally; M8 and M9 carry only the power grid
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
@@ -68,12 +95,12 @@ if {$resume eq "0"} {
   # design is routed globally again, because on run 14 the incremental update of the nets
   # that legalization had moved ran over 75 minutes in maze routing
   if {[info exists ::env(GRT_AFTER_REPAIR)] && $::env(GRT_AFTER_REPAIR) eq "full"} {
-    detailed_placement
+    detailed_placement -max_displacement {500 240}
     global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
       -congestion_report_file $report.congestion_repair.rpt
   } else {
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement {500 240}
     global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
   }
   global_connect
