@@ -1088,7 +1088,13 @@ pairs (MY, then R0), so each pair's pin edges meet across its 17 um channel.
 The north lanes are placed R0 and the south lanes MX, so every lane's port
 edge faces the bank row across a 12 um strip. The strips hold the crossbar's
 request and response registers beside each lane's history ports, and the
-pin channels hold the bank pin registers. The west column holds the stream registers beside the
+pin channels hold the bank pin registers and the read selects, and nothing
+else. In a channel, each bank's half selects sit beside that bank's pin
+edge, at the height of the two pins they read, and each lane's selects of
+the gather chain stand in a column of their own between them. A soft
+placement blockage over each channel keeps the rest of the logic out during
+global placement: without it the placer filled the channels' free rows with
+up to 3,000 ingress, CRC, egress and crossbar cells (top run 25). The west column holds the stream registers beside the
 ``s_axis`` and ``m_axis`` pins, which sit on M4 around the middle of the bank
 row, ingress above and egress below. The east column holds the clock root at
 its north end, below the ``clk`` and ``rst_n`` pins. The channel between the

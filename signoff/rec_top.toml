@@ -8,6 +8,7 @@ patience = 3
 [vars]
 lane = "build/rec_lane"
 views = "views/rec_lane"
+final = "7_route"
 
 [[mode]]
 name = "func"
@@ -150,5 +151,5 @@ sources.VSS = [
 
 [files]
 synth = "build/synth/rec_top.v"
-odb = "build/rec_top/7_route.odb"
+odb = "build/rec_top/$final.odb"
 gds = "build/rec_top/rec_top.gds"

@@ -18,7 +18,9 @@ foreach {name value} {DONT_USE "" MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6 CLOC
 if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 }
-set corners [file normalize [file dirname [info script]]/../lane/corners.tcl]
+# the level's corners: the lane's by default, the top's with CORNERS_TCL
+set corners [expr {[info exists ::env(CORNERS_TCL)] ? [file normalize $::env(CORNERS_TCL)] \
+  : [file normalize [file dirname [info script]]/../lane/corners.tcl]}]
 
 # read the database and see whether its signal nets are routed in detail
 read_db $::env(IN_ODB)

@@ -1,9 +1,14 @@
-# Lane timing ECO on the routed database
+# Timing ECO on a routed database: the lane's by default, the top's with CORNERS_TCL
+# naming flow/top/corners.tcl and ECO_PORT_BUFFER set to none
 
 set_thread_count $::env(THREADS)
 read_db $::env(IN_ODB)
 set ::clock_tree_built 1
-source [file dirname [info script]]/corners.tcl
+if {[info exists ::env(CORNERS_TCL)]} {
+  source $::env(CORNERS_TCL)
+} else {
+  source [file dirname [info script]]/corners.tcl
+}
 
 # read the sign-off run's parasitics, one file a corner
 foreach corner {SS FF} {
@@ -24,7 +29,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set port_buffers 0
-foreach port [get_ports -filter "direction == input"] {
+set ports [expr {$::env(ECO_PORT_BUFFER) eq "none" ? {} : [get_ports -filter "direction == input"]}]
+foreach port $ports {
   set name [get_full_name $port]
   if {$name eq "clk"} {
     continue

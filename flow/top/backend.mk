@@ -186,6 +186,65 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	mv $@.def $(TOP_BUILD)/7_route.def
 	mv $@.tmp $@
 
+# stage 8: timing and electrical ECO on the routed top, as the lane's first ECO runs it,
+# with the sign-off command's parasitics of the routed database. flow/lane/eco.tcl reads
+# the top's corners (CORNERS_TCL) and buffers no port (the top's ports are registered in
+# the columns and the channel beside their pins); it repairs slew and capacitance, upsizes
+# slow clock drivers, repairs setup and then hold in func and shift at both corners, and
+# routes the touched nets globally. flow/lane/eco_route.tcl routes them in detail, a round
+# a session. The threshold swap and repair then ends the stage without changing a wire.
+TOP_ECO_SPEF_DIR ?= build/signoff/rec_top_spef/parasitics
+TOP_ECO_SETUP_MARGIN := 5
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_CLOCK_SLEW := 57
+TOP_ECO_CLOCK_UPSIZE := BUFx12f_ASAP7_75t_$(PRIMARY_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_TAG) BUFx24_ASAP7_75t_$(PRIMARY_TAG)
+TOP_ECO_PADDING := 1
+TOP_ECO_ROUTE_ROUNDS := 8
+TOP_VT_MARGIN := 20
+TOP_VT_REPAIR_MARGIN := 5
+TOP_ECO_SETTINGS = $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) "$(TOP_ECO_CLOCK_UPSIZE)" \
+  $(TOP_ECO_PADDING) "$(TOP_FILL_CELLS)"
+
+$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef &: $(TOP_BUILD)/7_route.odb
+	signoff run signoff/rec_top.toml --only parasitics -D final=7_route --out $(patsubst %/,%,$(dir $(TOP_ECO_SPEF_DIR)))
+	@test -f $(TOP_ECO_SPEF_DIR)/SS.spef -a -f $(TOP_ECO_SPEF_DIR)/FF.spef || { echo "eco: no parasitics in $(TOP_ECO_SPEF_DIR)"; exit 1; }
+
+$(TOP_BUILD)/8_eco.stamp: FORCE $(TOP_BUILD)/7_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef
+	@$(STAMP) $@ $(TOP_BUILD)/7_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
+	  flow/top/corners.tcl $(TOP_SDC_ALL) $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_ECO_SETTINGS)
+
+$(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
+	IN_ODB=$(TOP_BUILD)/7_route.odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS="SS FF" \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PORT_BUFFER=none \
+	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_UPSIZE="$(TOP_ECO_CLOCK_UPSIZE)" ECO_PADDING=$(TOP_ECO_PADDING) \
+	  ECO_NEIGHBOUR_REACH=0 THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
+	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco.log
+	mv $@.tmp $@
+
+$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/lane/eco_route.tcl
+	rm -f $(TOP_BUILD)/8_eco_nets.txt
+	for round in $$(seq 1 $(TOP_ECO_ROUTE_ROUNDS)); do \
+	  IN_ODB=$(TOP_BUILD)/8_eco_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/8_eco_nets.txt ROUND=$$round \
+	    ROUND_LOG=$(TOP_BUILD)/logs/8_eco_route_$$round.drt.log ECO_REROUTE_ALL=0 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	    THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco_route.tcl \
+	    > $(TOP_BUILD)/logs/8_eco_route_$$round.log 2>&1; status=$$?; \
+	  tail -n 5 $(TOP_BUILD)/logs/8_eco_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then echo "eco: detailed routing round $$round failed"; exit 1; fi; \
+	done; test -f $@.tmp || { echo "eco: no clean round in $(TOP_ECO_ROUTE_ROUNDS)"; exit 1; }
+	mv $@.def $(TOP_BUILD)/8_eco_route.def
+	mv $@.tmp $@
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco_route.odb flow/common/vt_swap.tcl flow/top/corners.tcl $(TOP_SDC_ALL) | libs
+	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(TOP_VT_MARGIN) VT_REPAIR=1 VT_REPAIR_MARGIN=$(TOP_VT_REPAIR_MARGIN) \
+	  CORNERS_TCL=flow/top/corners.tcl CORNERS="SS FF" THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
+	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/vt_swap.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco_vt.log
+	mv $@.def $(TOP_BUILD)/8_eco.def
+	mv $@.tmp $@
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/8_eco.odb
+
 # routed layout picture
 $(TOP_BUILD)/7_route.png: $(TOP_BUILD)/7_route.odb flow/common/picture.py
 	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(TOP_BUILD)/logs/7_route.png.log

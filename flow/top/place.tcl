@@ -17,13 +17,43 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # place globally
 # Cells are padded by one site on each side so that repair and the clock tree
-# find room next to their drivers.
+# find room next to their drivers. With the pin channels under soft blockages the
+# timing-driven placement diverged after its first repair (overflow from 0.22 back to
+# 0.98, run 26's first try), so the top places without it (TOP_TIMING_DRIVEN = 0 in
+# flow/top/top.mk) and repairs setup after the global placement.
 set timing_driven [expr {[info exists ::env(TOP_TIMING_DRIVEN)] ? $::env(TOP_TIMING_DRIVEN) : 1}]
 set gpl_args [list -density $::env(TOP_DENSITY) -pad_left 1 -pad_right 1]
 if {$timing_driven} { lappend gpl_args -timing_driven }
 puts "place: global_placement $gpl_args"
 global_placement {*}$gpl_args
 write_db $::env(TOP_BUILD)/3_1_global.odb
+
+# take off the soft blockages that keep other logic out of the pin channels (regions.py),
+# so that repair and legalization may put buffers beside the channels' own cells
+set block [ord::get_db_block]
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set inside 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      incr inside
+      break
+    }
+  }
+}
+puts "place: [llength $channels] soft blockages taken off, $inside placed cells inside them"
 
 # give every tie load its own tie cell
 # One TIELO drives about a thousand constant inputs in the netlist, which

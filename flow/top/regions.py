@@ -6,6 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
+import odb
 from openroad import Design, Tech
 
 build = os.environ["TOP_BUILD"]
@@ -140,6 +141,25 @@ def is_logic(inst):
 # read select of each pair in its pin channel
 # A select cell goes to the mean height of the bank read pins that it reads,
 # and a cell of the gather chain without such a pin to the mean of its drivers'.
+# Across the channel, a bank's half select sits beside that bank's pin edge, and
+# each lane's select in a column of its own between them. With every cell aimed at
+# the channel's middle, the selects filled a column about 5 um wide: the pin
+# channels held 91% of the third detailed-route pass's 22,353 markers, and 96% of
+# pin channel 1's markers lay in the 5 um around its middle (top run 25).
+HALO = 2.0
+CHAIN_BITS = 4 * 128
+LANE_COLUMN = {0: 0.30, 2: 0.43, 1: 0.57, 3: 0.70}
+
+
+def chain_lane(inst):
+    """Lane of the gather chain that the cell drives (pair_data is [pair][lane][bit]), or None."""
+    for iterm in signal_pins(inst, True):
+        found = re.fullmatch(r"pair_data\\?\[(\d+)\\?\]", iterm.getNet().getName())
+        if found:
+            return int(found.group(1)) % CHAIN_BITS // 128
+    return None
+
+
 for pair, pair_banks in sorted(banks.items()):
     facing = [b for b in pair_banks if b.getOrient() == "MY"][0]
     channel_x0 = facing.getBBox().xMax() / dbu
@@ -147,17 +167,25 @@ for pair, pair_banks in sorted(banks.items()):
     channel_x1 = others[0].getBBox().xMin() / dbu if others else channel_x0 + 12.0
     window = (channel_x0, row_y0, channel_x1, row_y1)
     middle_x = (channel_x0 + channel_x1) / 2
+    usable = (channel_x0 + HALO, channel_x1 - HALO)
+    bank_x = {facing.getName(): usable[0] + 1.0}
+    for other in others:
+        bank_x[other.getName()] = usable[1] - 1.0
     prefix = f"g_pair\\[{pair}\\].u_history/"
     cells = [i for i in block.getInsts() if i.getName().startswith(prefix) and is_logic(i)]
     targets = {}
+    columns = {"bank": 0, "lane": 0, "middle": 0}
     for inst in cells:
         heights = []
+        xs = []
         for iterm in signal_pins(inst, False):
             for other in iterm.getNet().getITerms():
                 if other.getInst().getMaster().getName() == "fakeram7_256x256" and other.isOutputSignal():
                     heights.append(centre(other.getBBox())[1])
+                    xs.append(bank_x[other.getInst().getName()])
         if heights:
-            targets[inst] = (middle_x, sum(heights) / len(heights))
+            targets[inst] = (sum(xs) / len(xs), sum(heights) / len(heights))
+            columns["bank"] += 1
     for _ in range(3):
         for inst in cells:
             if inst in targets:
@@ -166,11 +194,32 @@ for pair, pair_banks in sorted(banks.items()):
                        for d in [t.getInst() for t in iterm.getNet().getITerms() if t.isOutputSignal()]
                        if d in targets]
             if heights:
-                targets[inst] = (middle_x, sum(heights) / len(heights))
+                lane = chain_lane(inst)
+                if lane is None:
+                    x = middle_x
+                else:
+                    x = usable[0] + LANE_COLUMN[lane] * (usable[1] - usable[0])
+                    columns["lane"] += 1
+                targets[inst] = (x, sum(heights) / len(heights))
     for inst in cells:
         targets.setdefault(inst, (middle_x, (row_y0 + row_y1) / 2))
+    columns["middle"] = len(cells) - columns["bank"] - columns["lane"]
+    print(f"regions: pair {pair} select columns: {columns['bank']} beside the banks, "
+          f"{columns['lane']} in the lane columns, {columns['middle']} in the middle")
 
     put_all(f"pair {pair} read select", targets, lambda inst, window=window: window)
+
+    # Keep the global placer's other cells out of the channel (flow/top/place.tcl takes
+    # the blockage off again after global placement). In run 25 it filled the channels'
+    # free rows with 2,122 ingress cells (channel 1), 1,344 CRC and 549 egress cells
+    # (channel 0) and 1,385 crossbar cells (channel 2), up to 4,301 cells in a channel
+    # against its own 1,313; pin channel 3, with none of them, held the fewest markers.
+    blockage = odb.dbBlockage_create(block, int(round(channel_x0 * dbu)), int(round(row_y0 * dbu)),
+                                     int(round(channel_x1 * dbu)), int(round(row_y1 * dbu)))
+    blockage.setSoft()
+    print(f"regions: pair {pair} soft placement blockage over ({channel_x0:.1f}, {row_y0:.1f}) "
+          f"to ({channel_x1:.1f}, {row_y1:.1f})")
+
 
 
 # lane data pins by lane and bit

@@ -13,7 +13,7 @@ LANE_LIB_SS ?= $(LANE_VIEWS)/rec_lane_SS.lib
 
 # placement density and timing-driven global placement
 TOP_DENSITY ?= 0.55
-TOP_TIMING_DRIVEN ?= 1
+TOP_TIMING_DRIVEN ?= 0
 TOP_REPAIR_TIMING ?= 1
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
