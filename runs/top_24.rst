@@ -35,3 +35,7 @@ run 23's own ratio, that would end the pass near 75,000 against 84,704; this
 is an extrapolation, since the pass did not finish. Widening
 the channels alone does not solve them: see run 25 for the cause that the
 markers show.
+
+The requirements limit a channel of the top to 12 um. A 17 um pin channel
+breaks that limit, so no layout of this run, nor of runs 25 and 26, which
+kept the width, can be signed off; run 27 returns to 12 um.

@@ -1,7 +1,9 @@
 Top run 25: interleaved bank halves and the trunk rule through routing
 =====================================================================
 
-Run 25 is run 24's floorplan (17 um pin channels) with two changes:
+Run 25 is run 24's floorplan (17 um pin channels, wider than the
+requirements' 12 um limit for a channel, so not a layout that can be signed
+off) with two changes:
 
 - Each history bank stores a row with its halves interleaved bit by bit
   (``rtl/rec_history.sv``): bit ``i`` of the lower half on data pin ``2i``
@@ -102,4 +104,32 @@ Run 26 places each bank's half selects beside that bank's pin edge and each
 lane's chain select in a column of its own across the channel, and lets
 the detailed route run up to 21 passes.
 
-The database was not extracted, and sign-off was not run on it.
+Extracted timing
+----------------
+
+The route stage's database after the third pass (fill placed, 23,404
+violations left) was extracted and timed by the stage-8 procedure
+(``flow/top/final.tcl``, func mode, SS and FF each in a session of its own,
+outside make, on the database's copy):
+
+.. code-block:: text
+
+   func_SS_setup_ps -56.5
+   func_SS_hold_ps -56.4
+   func_SS_clk_insertion_max_ps 678.2
+   func_SS_clk_spread_ps 116.6
+   func_SS_u_lane0_clk_pin_ps 339.6
+   func_SS_clock_pin_slew_ps 161.4
+   func_FF_setup_ps 90.7
+   func_FF_hold_ps -5.3
+   func_FF_clk_insertion_max_ps 455.4
+   func_FF_clk_spread_ps 114.2
+
+The SS hold misses are the bank read data into the crossbar's response
+registers: the bank's clock arrives at 320 ps and the register's at 634.6
+ps, behind the response registers' gate branch with eight delay buffers and
+two more levels after their clock gate. The tree stage places the banks'
+clock taps against FF hold only. The routed wires have violations, so these
+figures are indications, not closure figures. Shift mode was not timed.
+
+Sign-off was not run on this database.

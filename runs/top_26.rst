@@ -3,7 +3,10 @@ Top run 26: the pin channels kept to their own selects
 
 Run 26 is run 25 (interleaved bank halves, 17 um pin channels, trunk rule
 through routing) with the pin channels' placement changed in two ways, both
-from run 25's markers and placement:
+from run 25's markers and placement. Its 17 um pin channels break the
+requirements' limit of 12 um for a channel, so its layout cannot be signed
+off; it judged the two placement changes, and run 27 takes them back to
+12 um channels.
 
 - Across a channel, each bank's half selects sit beside that bank's pin
   edge and each lane's selects of the gather chain in a column of their own
@@ -73,7 +76,17 @@ pass   run 23      run 25      run 26
 =====  ==========  ==========  ==========
 0      84,704      50,163      35,927
 1      (not run)   26,074      10,603
+2      (not run)   23,404      7,970
+3                              1,116
+4                              312
+5                              175
+6                              133
+7                              112
+8                              66
 =====  ==========  ==========  ==========
+
+Passes 0 to 2 took about 17, 20 and 13 minutes at 10 threads, with the lane's
+route running beside them; passes 3 to 8 a few minutes each.
 
 Markers of pass 1 by region (``flow/top/markers.py``):
 
@@ -92,3 +105,16 @@ between the lanes    112             295
 
 The channels' markers fell by 83%, and the strips, which took the logic that
 left the channels, now hold as many as the channels.
+
+In pass 2 (7,970 markers) the shares were about the same: north strip
+24.0%, south strip 20.3%, the four pin channels 46.7%, the west row end
+6.0%. Most are M2 end-of-line keep-out (3,779) and shorts (1,372). The
+strips' markers gather at the mouths of pin channels 0 and 1: 519 in the
+20 um of the south strip west of channel 1, and 517 in the north strip
+beside channel 0. The route converged from pass 3 on.
+
+The run was stopped in its ninth pass, the router's first "guides tiles"
+pass, which had not reported past 10% after 20 minutes, when the 17 um
+channel was seen to break the requirements' 12 um limit. It left no routed
+database; the log and the reports of passes 1 to 8 were kept outside the
+repository.

@@ -60,10 +60,10 @@ row_h = 0.27
 column = 12.0
 channel = 12.0
 strip = 12.0
-# The pin channels take the width that the east row end had spare: at 12 um they held
-# 75% of the first detailed-route pass's violations, 1,024 bank pins and 1,313 select
-# cells each (top run 23), with a row end of 29 um east of the row left empty.
-pin_channel = 17.0
+# The pin channels are 12 um, the requirements' limit for a channel. Runs 24 to 26 widened
+# them to 17 um, which breaks that limit; the causes of their congestion were the halves'
+# order in the banks and the other logic that the placer put there (runs 25 and 26).
+pin_channel = 12.0
 back_gap = 2.0
 edge = 8 * row_h
 die_w = 2 * column + 2 * lane_w + channel

@@ -43,23 +43,35 @@ differs only in 39 cells' thresholds: clock slew at TT 53.4 ps at every
 clock network pin, insertion 319.1 ps and skew 73.0 ps at SS, the scan
 flush and the four-state reset simulation.
 
-The top is **open**. With half-row reads and the logic placed by region
-(`flow/top/regions.py`), the strips fell to 43 to 59% of their tracks and M6
-over the banks to 53 to 60% in the global route (run top_20), within the
-track budget's aims (`make top-budget-grt`, `runs/top_17_track_budget.rst`),
-apart from the south strip at the row's middle at 78%. The first
-detailed-route pass still ends with about 84,700 violations, in two
-layouts: with the read selects packed at the bank read pins (run top_20) and
-padded by a site on each side (run top_23). In run 20 the pin channels held
-the densest cells of the die, 77 to 81% of their area and up to 31 pins a
-square micron; spreading the selects over the channels' height overflowed
-their north-south tracks (run top_21). In run 23, 75% of the first pass's
-violation markers lie in the four pin channels, mostly on M2 and M3, and
-13% in the strips, which held 87% in run 15 (`runs/top_23_violations.png`).
-Each channel holds 1,313 select cells between the 1,024 read and write pins
-of its two banks, so the channel's logic has to shrink or move before
-another route is worth starting. The records are
-`runs/top_20_regions.rst` and `runs/top_23.rst`.
+The top is **open**. Three floorplan and placement changes, each judged at
+the detailed route, took its route from non-converging to converging:
+
+- pin channels of 17 um, taking the east row end's spare width (run top_24,
+  stopped by a machine restart in its first pass at 23,405 violations at 30%
+  against run 23's 26,542);
+- the history banks store each row with its halves interleaved bit by bit,
+  so the half select reads neighbouring pins instead of pins 18.4 um apart,
+  an RTL change in `rec_history` alone (commit 409724f), and the route keeps
+  the trunk's non-default rule (run top_25: first pass 50,163, third 23,404,
+  91% of the markers in the pin channels, `runs/top_25.rst`);
+- each pin channel holds only its own selects, in columns across the channel,
+  with a soft placement blockage during global placement: run 25's placer
+  had put up to 3,000 ingress, CRC, egress and crossbar cells into a channel
+  (run top_26, commit c8ae98c, `runs/top_26.rst`).
+
+Run 26's detailed route went 35,927, 10,603, 7,970, 1,116, 312, 175, 133,
+112 and 66 violations over its first nine passes. But runs 24 to 26 widened
+the pin channels to 17 um, and the requirements limit a channel to 12 um,
+so none of their layouts can be signed off. Run 26 was stopped in its tenth
+pass, and run top_27 takes the two changes that removed the congestion back
+to 12 um pin channels (`flow/top/floorplan.py`); its record is written when
+it has routed. No routed top has been extracted, repaired on its routed
+database or signed off with the half-row RTL yet; the ECO stage for it
+(`make top-eco`) is written but has not run. Its extracted timing on run
+25's unfinished route (`flow/top/final.tcl`, func) read SS setup -56.5 ps
+and SS hold -56.4 ps (bank read data into the crossbar's response
+registers, whose clock arrives 314 ps after the banks'), FF hold -5.3 ps,
+and flat `clk` insertion 678.2 ps at SS with a spread of 116.6 ps.
 
 The top's clock is built by script (`flow/top/cts.tcl`, run top_19): a trunk
 of four BUFx24 from the `clk` pin down the east column and along the bank
@@ -68,11 +80,9 @@ window's delay on 15 branch heads, 130 delay buffers in all against 1,864
 before. On run 15's placement the own check read flat insertion 584.1 ps at
 SS and 362.3 ps at FF, skew 89.0 and 69.5 ps, and `lite_clk` 572.9 ps, with
 global-route parasitics; clock slew at TT fails (140.5 ps against 60). The
-trunk's non-default rule is taken off before the global route, because the
-router stops (GRT-0228) with it, so the routed trunk is of default width. In
-run 23 the tree stage put the lanes' `clk` pins at 209.6 and 213.1 ps at SS;
-from the repair stage on, which times every clock wire as default-width M5,
-the top's registers read 630.5 to 802.6 ps at SS.
+route stage now keeps the trunk's non-default rule and takes off only the
+tree builder's own rules (`runs/top_ndr.rst`); runs 25 and 26 routed
+globally with it in under a minute and without GRT-0228.
 
 The top's grid is sized from a resistance budget (run top_18,
 `runs/top_18_grid.rst`, drop map `runs/top_18_ir.png`): M6 straps over the
@@ -114,7 +124,7 @@ come from databases with whole-row reads, which the next runs replace.
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -8.3 ps | top_23 (commit 85e5734) | met at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | M6 53 to 60%; strips 43 to 59%, the south strip at the row's middle 78.3% | top_20 global route (`make top-budget-grt`) | open |
-| top routing | clean on M1 to M7 | 84,704 violations after the first detailed-route pass; 87,241 after three passes on the old floorplan | top_23; top_15 | open, in `signoff/pending` |
+| top routing | clean on M1 to M7 | with 12 um pin channels: 84,704 violations after the first pass (top_23); with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_23; top_26 (commit c8ae98c) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps; routed figure only for the old tree (876.8 ps) | top_19 (tree stage on run 15's placement); top_15 | open, in `signoff/pending` |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
 | clock slew at every clock network pin, top (own check) | <= 60 ps at TT | 140.5 ps, 123 pins over (trunk tree, global-route parasitics) | top_19 | open, in `signoff/pending` |
@@ -132,7 +142,7 @@ come from databases with whole-row reads, which the next runs replace.
 | ingress rate, incompressible | >= 258 Gb/s | 265.4 Gb/s; the redundant workload 231.7 Gb/s | bench `+test=literal`, `+test=workload` at commit 285296c | met in RTL simulation |
 | history round trip | fixed, at most six cycles without contention | five cycles from the lane's request register to its response register, asserted at the lane pins (four cycles pin to pin) | bench at commit 285296c | met in RTL simulation |
 | coverage | >= 90% of lines and branches | 100% and 100% on both levels, two argued exclusions | `make coverage` at commit 0ebfd5f | met |
-| mutants (sign-off) | 85% of all, 70% of the control set | 28 of 30 and 18 of 20; four survivors argued equivalent | `signoff run signoff/rec_top.toml --only mutants` at commit 0ebfd5f | met |
+| mutants (sign-off) | 85% of all, 70% of the control set | 28 of 30 and 18 of 20; four survivors argued equivalent | `signoff run signoff/rec_top.toml --only mutants` at commit 0ebfd5f, and the same at 409724f (`make function-top`) | met |
 | lane cells | about 24,000 (planned size 48,000, at most 1.5 times that) | 42,117 synthesized | synthesis at commit 285296c | over the estimate, under the limit |
 | top cells of its own | about 16,000 (planned size 32,000, at most 1.5 times that) | 32,050 synthesized | synthesis at commit 285296c | over the estimate, under the limit |
 
@@ -144,14 +154,17 @@ Known weaknesses:
 - The lane's hold slack at FF is +2.5 ps (lane sign-off run 05), a thin
   margin, and its setup slack +10.3 ps rests on a threshold repair of 39
   cells after the last route.
-- The top's first detailed-route pass does not converge in either layout
-  tried (runs 20 and 23), though its global route has no overflow and its
-  strips meet the track budget. The global route does not predict the
-  detailed route here.
-- The trunk's non-default rule is not kept through routing (GRT-0228), and
-  the clock stages after the tree time the trunk as default-width M5, so the
-  tree stage's figures (run top_19) are better than those of the later
-  stages.
+- The only top route that converged (run top_26, 66 violations after nine
+  passes) has 17 um pin channels, over the requirements' 12 um limit for a
+  channel; with 12 um channels no route has converged yet. The global route
+  does not predict the detailed route here: runs 23 to 26 all had no
+  overflow.
+- The top places without the timing-driven mode, which diverged with the
+  pin channels' soft blockages (run top_26); placement setup slack fell from
+  +20.0 to -22.9 ps.
+- The clock stages between the tree and the route time the trunk as
+  default-width M5, so their clock figures are worse than the tree stage's
+  and the global route's.
 - The top's clock slew at TT fails the 60 ps limit on 123 pins in the trunk
   trial (run top_19), on long gate branches without the rule or a repeater.
 - The egress credit loop (`u_egress/credit_seq`) reads the lanes'
@@ -184,6 +197,9 @@ changes since:
   egress merge in two steps (commits 0aabc47 and 285296c), for the strips'
   routing in top run 15 (`runs/top_15.rst`) and the review of the revised
   plan (`doc/design_review.rst`, findings 17 to 20);
+- the history banks store each row with its halves interleaved bit by bit
+  (commit 409724f), in `rec_history` alone, for the pin channels' routing
+  in top runs 23 and 24 (`runs/top_25.rst`);
 - an assertion that every lane still reports busy when the reset tail ends
   (commit 1f9e630), for finding 17.
 
