@@ -1074,17 +1074,16 @@ width 417.024 um             12 um west column + 190.512 um lane + 12 um
                              channel + 190.512 um lane + 12 um east column
 height 350.460 um            2 x 119.07 um lanes + 2 x 12 um strips + 84 um
                              bank row + 2 x 2.16 um edge rows, on the row grid
-bank row 340 um              four pairs of 2 x 33.25 um banks across a 17 um
-                             pin channel (83.5 um each) with 2 um between the
+bank row 320 um              four pairs of 2 x 33.25 um banks across a 12 um
+                             pin channel (78.5 um each) with 2 um between the
                              pairs' backs, with 44 um at the west end beside
-                             the stream pins and 9 um at the east end. The
-                             pin channels were 12 um up to top run 23, where
-                             they held 75% of the first detailed-route pass's
-                             violations and the east end stood empty at 29 um
+                             the stream pins and 29 um at the east end. Top
+                             runs 24 to 26 widened the pin channels to 17 um,
+                             over the 12 um limit for a channel
 ===========================  ================================================
 
 The history banks form one east-west row across the middle as four facing
-pairs (MY, then R0), so each pair's pin edges meet across its 17 um channel.
+pairs (MY, then R0), so each pair's pin edges meet across its 12 um channel.
 The north lanes are placed R0 and the south lanes MX, so every lane's port
 edge faces the bank row across a 12 um strip. The strips hold the crossbar's
 request and response registers beside each lane's history ports, and the
