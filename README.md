@@ -96,8 +96,11 @@ run 15's route), which judged the whole-row interface and so does not stand
 for the current RTL. Lane sign-off run 03 (SIGNOFF PASS) judged the
 whole-row lane.
 
-CI (`make -j4 ci`) passed from a clean clone at commit 87042b3 in 18 min
-6 s, and before at e056a7d in 18 min 31 s. At 7fba30d it failed its floorplan check, which held the smaller
+CI (`make -j4 ci`) passed from a clean clone at commit c8ae98c in 21 min
+40 s, over the 20-minute aim, with a top route and a lane route running
+beside it on the same machine; at 87042b3, on a quiet machine, it took
+18 min 6 s. The later commits change the top's floorplan script, which CI
+does not run, and documents. At 7fba30d it failed its floorplan check, which held the smaller
 half-row lane to 54% utilization in the frozen outline; the check now asks
 for at most the planned utilization there.
 
