@@ -1,0 +1,49 @@
+Top run 27: interleaved banks and channels kept to their selects, at 12 um
+=========================================================================
+
+Run 27 is run 26 with the pin channels back at 12 um, the requirements'
+limit for a channel (commit a1d0c70): the banks store each row's halves
+interleaved, each channel holds only its own selects (columns across the
+channel, a soft placement blockage during global placement), the route keeps
+the trunk's rule and may run up to 21 passes. The east row end is 29 um and
+empty again. It ran in a separate checkout of the working tree with its own
+build folder and the committed lane views, at 4 threads up to the route and
+10 in it, beside the lane's rebuild at 8.
+
+Placement, tree and global route
+--------------------------------
+
+.. code-block:: text
+
+   place: 4 soft blockages taken off, 3 placed cells inside them
+   place: worst slack max -23.34
+   place: tns max -334.10
+   cts: SS flat clk registers 474.5 to 644.5 ps, skew 170.0 ps
+   cts: FF flat clk registers 295.3 to 443.8 ps, skew 148.5 ps
+   cts: repaired: SS setup -91.7 ps, hold -226.2 ps
+   hold: after: FF setup 83.8 ps, hold 2.6 ps
+   route: trunk rule kept on 6 nets, builder rules taken off 238 nets
+   route: global route: SS setup -647.2 ps, hold -123.4 ps
+   Total          8258156       1589663           19.25%             0 /  0 /  0
+   route: repaired at global route: SS setup -151.9 ps, hold -124.0 ps
+   route: repaired at global route: FF setup 117.0 ps, hold -186.1 ps
+
+Each 12 um channel holds 170 to 257 um2 of cells in its 672 um2 of rows
+(35 to 38% in channels 0 to 2), its own selects and the buffers that
+repair put beside them. The tree's spread at SS grew to 170.0 ps: the
+middle branch's registers reach 644.5 ps and the gate branches beside lanes
+0 and 2 reach 614.1 ps, over the logic that the channels no longer hold.
+The global route has no overflow; its setup at SS is 78 ps worse than run
+26's after repair. Neither was traced further in this run.
+
+Detailed route
+--------------
+
+=====  ===================  ===================  ===================
+pass   run 23, 12 um        run 26, 17 um        run 27, 12 um
+=====  ===================  ===================  ===================
+0      84,704               35,927               44,642
+=====  ===================  ===================  ===================
+
+With the two changes, the first pass at 12 um channels has 47% fewer
+violations than run 23's, and 24% more than run 26's at 17 um.
