@@ -43,7 +43,13 @@ Detailed route
 pass   run 23, 12 um        run 26, 17 um        run 27, 12 um
 =====  ===================  ===================  ===================
 0      84,704               35,927               44,642
+1      (not run)            10,603               16,762
 =====  ===================  ===================  ===================
 
 With the two changes, the first pass at 12 um channels has 47% fewer
-violations than run 23's, and 24% more than run 26's at 17 um.
+violations than run 23's, and 24% more than run 26's at 17 um. The second
+pass removed 62% of them (run 26: 70%). Its markers by region
+(``flow/top/markers.py``): north strip 5,965 (35.6%), south strip 2,903
+(17.3%), the four pin channels 6,534 (39.0%, 1,391 to 1,879 each), west row
+end 812 (4.8%), between the lanes 430. The north strip now holds the most.
+The route was still running when this record was written.
