@@ -44,6 +44,17 @@ pass   run 23, 12 um        run 26, 17 um        run 27, 12 um
 =====  ===================  ===================  ===================
 0      84,704               35,927               44,642
 1      (not run)            10,603               16,762
+2                           7,970                14,802
+3                           1,116                4,689
+4                           312                  2,847
+5                           175                  1,795
+6                           133                  1,467
+7                           112                  1,313
+8                           66                   1,044
+9                           (stopped)            689
+10                                               255
+11                                               121
+12                                               73
 =====  ===================  ===================  ===================
 
 With the two changes, the first pass at 12 um channels has 47% fewer
@@ -52,4 +63,4 @@ pass removed 62% of them (run 26: 70%). Its markers by region
 (``flow/top/markers.py``): north strip 5,965 (35.6%), south strip 2,903
 (17.3%), the four pin channels 6,534 (39.0%, 1,391 to 1,879 each), west row
 end 812 (4.8%), between the lanes 430. The north strip now holds the most.
-The route was still running when this record was written.
+The route converged more slowly than run 26's and was still running, in its fourteenth pass, when this record was written.

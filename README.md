@@ -38,7 +38,10 @@ ends SIGNOFF PASS with all 28 checks passing, setup +10.3 ps at SS and hold
 +2.5 ps at FF. Its views (LEF and Liberty at SS, TT and FF) are committed
 in `views/rec_lane`, the top reads them, and the top's sign-off lists them
 under `[[rebuilt]]` (`signoff run signoff/rec_top.toml --only rebuilt`
-passed on them). The lane's own checks pass on lane_14's database, which
+passed on them). On a new machine the lane was rebuilt from committed files alone: every
+pass count equalled lane_14's, the rebuilt views are byte for byte the
+committed ones, and lane sign-off run 06 on the rebuilt database is again
+SIGNOFF PASS with the same figures (`runs/signoff_lane_06.rst`). The lane's own checks pass on lane_14's database, which
 differs only in 39 cells' thresholds: clock slew at TT 53.4 ps at every
 clock network pin, insertion 319.1 ps and skew 73.0 ps at SS, the scan
 flush and the four-state reset simulation.
@@ -64,10 +67,11 @@ Run 26's detailed route went 35,927, 10,603, 7,970, 1,116, 312, 175, 133,
 the pin channels to 17 um, and the requirements limit a channel to 12 um,
 so none of their layouts can be signed off. Run 26 was stopped in its tenth
 pass, and run top_27 takes the two changes that removed the congestion back
-to 12 um pin channels (`flow/top/floorplan.py`, commit a1d0c70): its first
-two passes end with 44,642 and 16,762 violations, against run 23's 84,704
-after one pass at the same width (`runs/top_27.rst`), and its route was
-still running when this was written. No routed top has been extracted, repaired on its routed
+to 12 um pin channels (`flow/top/floorplan.py`, commit a1d0c70): its route
+converges at 12 um too: 44,642, 16,762, 14,802, 4,689, 2,847, 1,795, 1,467,
+1,313, 1,044, 689, 255, 121 and 73 violations over its first 13 passes,
+against run 23's 84,704 after one (`runs/top_27.rst`); it was still routing
+when this was written. No routed top has been extracted, repaired on its routed
 database or signed off with the half-row RTL yet; the ECO stage for it
 (`make top-eco`) is written but has not run. Its extracted timing on run
 25's unfinished route (`flow/top/final.tcl`, func) read SS setup -56.5 ps
@@ -129,7 +133,7 @@ come from databases with whole-row reads, which the next runs replace.
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -23.3 ps (-8.3 ps in top_23, timing-driven) | top_27 (commit a1d0c70) | met at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | M6 53 to 60%; strips 43 to 59%, the south strip at the row's middle 78.3% | top_20 global route (`make top-budget-grt`) | open |
-| top routing | clean on M1 to M7 | with 12 um pin channels: 44,642 and 16,762 violations after the first two passes (84,704 after one in top_23); with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_26 (commit c8ae98c) | open, in `signoff/pending` |
+| top routing | clean on M1 to M7 | with 12 um pin channels: 73 violations after 13 passes, still routing (84,704 after one pass in top_23); with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_26 (commit c8ae98c) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps; routed figure only for the old tree (876.8 ps) | top_19 (tree stage on run 15's placement); top_15 | open, in `signoff/pending` |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
 | clock slew at every clock network pin, top (own check) | <= 60 ps at TT | 140.5 ps, 123 pins over (trunk tree, global-route parasitics) | top_19 | open, in `signoff/pending` |
