@@ -48,4 +48,4 @@ lane_15,2026-12-26,rec_lane,threshold repair on the routed lane_14 database (39 
 top_24,2026-12-26,rec_top,pin channels of 17 um (stopped by a machine restart in the first detailed-route pass; 23405 violations at 30% against run 23's 26542),-96.7,n/a,n/a,0,n/a,n/a,n/a
 top_25,2026-12-26,rec_top,interleaved bank halves and the trunk rule kept through routing: three detailed-route passes (50163 26074 23404 violations; 91% in the pin channels),-63.3,-308.3,-166.2,0,23404,n/a,n/a
 top_26,2026-12-26,rec_top,pin channels kept to their own selects (columns and a soft placement blockage) on 17 um channels (over the 12 um limit): detailed route 35927 10603 7970 1116 312 175 133 112 66 violations in nine passes; stopped in the tenth,-73.5,-953.5,-179.8,0,66,n/a,n/a
-top_27,2026-12-26,rec_top,run 26's changes on 12 um pin channels: detailed route converging: 44642 16762 14802 4689 2847 1795 1467 1313 1044 689 255 121 73 violations in 13 passes (run 23: 84704 after one); still routing,-151.9,-606.4,-186.1,0,73,n/a,n/a
+top_27,2026-12-26,rec_top,run 26's changes on 12 um pin channels: detailed route converging: 44642 16762 14802 4689 2847 1795 1467 1313 1044 689 255 121 73 67 67 violations in 15 passes (run 23: 84704 after one); still routing,-151.9,-606.4,-186.1,0,67,n/a,n/a

@@ -55,6 +55,8 @@ pass   run 23, 12 um        run 26, 17 um        run 27, 12 um
 10                                               255
 11                                               121
 12                                               73
+13                                               67
+14                                               67
 =====  ===================  ===================  ===================
 
 With the two changes, the first pass at 12 um channels has 47% fewer
@@ -63,4 +65,4 @@ pass removed 62% of them (run 26: 70%). Its markers by region
 (``flow/top/markers.py``): north strip 5,965 (35.6%), south strip 2,903
 (17.3%), the four pin channels 6,534 (39.0%, 1,391 to 1,879 each), west row
 end 812 (4.8%), between the lanes 430. The north strip now holds the most.
-The route converged more slowly than run 26's and was still running, in its fourteenth pass, when this record was written.
+The route converged more slowly than run 26's. From pass 13 on the router's "guides tiles" passes hold at 67 violations, and it was still running, in its sixteenth pass of at most 21, when this record was written. It has left no routed database yet.

@@ -69,9 +69,9 @@ so none of their layouts can be signed off. Run 26 was stopped in its tenth
 pass, and run top_27 takes the two changes that removed the congestion back
 to 12 um pin channels (`flow/top/floorplan.py`, commit a1d0c70): its route
 converges at 12 um too: 44,642, 16,762, 14,802, 4,689, 2,847, 1,795, 1,467,
-1,313, 1,044, 689, 255, 121 and 73 violations over its first 13 passes,
-against run 23's 84,704 after one (`runs/top_27.rst`); it was still routing
-when this was written. No routed top has been extracted, repaired on its routed
+1,313, 1,044, 689, 255, 121, 73, 67 and 67 violations over its first 15
+passes, against run 23's 84,704 after one (`runs/top_27.rst`); it was still
+routing, with no routed database yet, when this was written. No routed top has been extracted, repaired on its routed
 database or signed off with the half-row RTL yet; the ECO stage for it
 (`make top-eco`) is written but has not run. Its extracted timing on run
 25's unfinished route (`flow/top/final.tcl`, func) read SS setup -56.5 ps
@@ -133,7 +133,7 @@ come from databases with whole-row reads, which the next runs replace.
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -23.3 ps (-8.3 ps in top_23, timing-driven) | top_27 (commit a1d0c70) | met at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | M6 53 to 60%; strips 43 to 59%, the south strip at the row's middle 78.3% | top_20 global route (`make top-budget-grt`) | open |
-| top routing | clean on M1 to M7 | with 12 um pin channels: 73 violations after 13 passes, still routing (84,704 after one pass in top_23); with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_26 (commit c8ae98c) | open, in `signoff/pending` |
+| top routing | clean on M1 to M7 | with 12 um pin channels: 67 violations after 15 passes, still routing (84,704 after one pass in top_23); with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_26 (commit c8ae98c) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps; routed figure only for the old tree (876.8 ps) | top_19 (tree stage on run 15's placement); top_15 | open, in `signoff/pending` |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
 | clock slew at every clock network pin, top (own check) | <= 60 ps at TT | 140.5 ps, 123 pins over (trunk tree, global-route parasitics) | top_19 | open, in `signoff/pending` |
