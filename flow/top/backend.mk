@@ -88,10 +88,14 @@ TOP_ROUTE_THREADS := 10
 # hardened lanes, and a quarter held back on M2 to M7 (the lane's setting) left 134,739
 # gcell overflows after two rounds on run 14's tree, against 5,674 with none.
 TOP_ROUTE_ADJUSTMENT := 0
-# The detailed route stops after at most 21 passes (0 to 20) and goes on to fill, GDS and
+# The detailed route stops after at most 14 passes (0 to 13) and goes on to fill, GDS and
 # sign-off with any violations left listed. Up to run top_25 it stopped after three passes,
 # since none converged (top_15: 117,385, 89,471 and 87,241; top_25: 50,163, 26,074, 23,404).
-TOP_ROUTE_ITERATIONS := 20
+# Run top_27 reached 67 violations in pass 13 and held at 67 in pass 14 and in pass 15 up
+# to half its tiles, in the router's guides-tiles passes, at about ten minutes a pass; the
+# violations left go to the cleanup stage after the route (7_clean), which routes the nets
+# of each violation's window anew.
+TOP_ROUTE_ITERATIONS := 13
 # The incremental global route after repair ran over 75 minutes in maze routing (run top_14),
 # so the whole design is routed globally again instead.
 TOP_GRT_AFTER_REPAIR := full
