@@ -11,7 +11,7 @@ IMPL_STA := sta -no_init -no_splash -threads $(IMPL_THREADS) -exit
 IMPL_LANE_PLACED ?= build/rec_lane/5_place.odb
 IMPL_TOP_PLACED ?= build/rec_top/3_place.odb
 IMPL_LANE_ODB ?= build/rec_lane/$(LANE_FINAL).odb
-IMPL_TOP_ODB ?= build/rec_top/7_route.odb
+IMPL_TOP_ODB ?= build/rec_top/$(TOP_FINAL).odb
 IMPL_LANE_PARASITICS ?= extract
 IMPL_TOP_PARASITICS ?= extract
 

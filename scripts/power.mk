@@ -49,9 +49,9 @@ power:
 # databases are read as files and never made here
 POWER_FINAL := build/power/final
 power-final:
-	@test -f build/rec_top/7_route.odb -a -f build/rec_lane/$(LANE_FINAL).odb || { echo "power: a final database is missing, build both levels first"; exit 1; }
+	@test -f build/rec_top/$(TOP_FINAL).odb -a -f build/rec_lane/$(LANE_FINAL).odb || { echo "power: a final database is missing, build both levels first"; exit 1; }
 	@mkdir -p $(POWER_FINAL)
-	IN_ODB=build/rec_top/7_route.odb OUT_NETLIST=$(POWER_FINAL)/rec_top_final.v \
+	IN_ODB=build/rec_top/$(TOP_FINAL).odb OUT_NETLIST=$(POWER_FINAL)/rec_top_final.v \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/power_write_netlist.tcl
 	IN_ODB=build/rec_lane/$(LANE_FINAL).odb OUT_NETLIST=$(POWER_FINAL)/rec_lane_final.v \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/power_write_netlist.tcl

@@ -9,9 +9,9 @@ VERIFY_LANE_ODB ?= $(firstword $(wildcard build/rec_lane/$(LANE_FINAL).odb) buil
 VERIFY_LANE_CHAINS ?= build/rec_lane/scan_chains.tsv
 
 # top inputs, with the top's own chains on scan_in[19:16]
-VERIFY_TOP_ODB ?= $(firstword $(wildcard build/rec_top/7_route.odb) build/rec_top/5_stitch.odb)
+VERIFY_TOP_ODB ?= $(firstword $(wildcard build/rec_top/$(TOP_FINAL).odb) build/rec_top/5_stitch.odb)
 # the routed top's chains were reordered by clock leaf after its tree
-VERIFY_TOP_CHAINS ?= $(if $(wildcard build/rec_top/7_route.odb),build/rec_top/scan_chains_final.tsv,build/rec_top/scan_chains.tsv)
+VERIFY_TOP_CHAINS ?= $(if $(wildcard build/rec_top/$(TOP_FINAL).odb),build/rec_top/scan_chains_final.tsv,build/rec_top/scan_chains.tsv)
 VERIFY_TOP_CHAIN_OFFSET ?= 0
 VERIFY_LANE_SLOTS := u_lane0:0 u_lane1:4 u_lane2:8 u_lane3:12
 

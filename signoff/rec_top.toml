@@ -8,7 +8,7 @@ patience = 3
 [vars]
 lane = "build/rec_lane"
 views = "views/rec_lane"
-final = "7_route"
+final = "8_eco"
 
 [[mode]]
 name = "func"

@@ -190,12 +190,46 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	mv $@.def $(TOP_BUILD)/7_route.def
 	mv $@.tmp $@
 
+# stage 7c: cleanup of the violations that the detailed route left. The nets with wires in
+# a window of TOP_CLEAN_REACH around each violation lose their wires and are routed anew
+# from the route's saved detailed route (before fill), and the router repairs what is left
+# (flow/top/clean_nets.py, flow/top/route_clean.tcl); the trunk keeps its wires and is
+# mended in place. Run top_27 held 67 violations in its last passes, 46 of them in one
+# cluster of CRC cells at the north strip's west end and 8 at two jogs of the trunk.
+TOP_CLEAN_REACH := 1.0
+TOP_CLEAN_ITERATIONS := 20
+TOP_CLEAN_ROUNDS := 4
+TOP_CLEAN_SETTINGS = $(TOP_CLEAN_REACH) $(TOP_CLEAN_ITERATIONS) "$(TOP_FILL_CELLS)"
+
+$(TOP_BUILD)/7_clean.stamp: FORCE $(TOP_BUILD)/7_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/reports/7_route.drc.rpt flow/top/clean_nets.py \
+	  flow/top/route_clean.tcl -- $(TOP_CLEAN_SETTINGS)
+
+$(TOP_BUILD)/7_clean.odb: $(TOP_BUILD)/7_clean.stamp
+	$(PYTHON) flow/top/clean_nets.py $(TOP_BUILD)/7_route.def $(TOP_BUILD)/reports/7_route.drc.rpt $(TOP_CLEAN_REACH) \
+	  $(TOP_BUILD)/7_clean_nets.txt
+	for round in $$(seq 1 $(TOP_CLEAN_ROUNDS)); do \
+	  IN_ODB=$(TOP_BUILD)/reports/7_route.droute.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/7_clean_nets.txt ROUND=$$round SKIP_EMPTY=1 \
+	    ROUND_LOG=$(TOP_BUILD)/logs/7_clean_$$round.drt.log REPORT=$(TOP_BUILD)/reports/7_clean.drc.rpt \
+	    ROUTE_ITERATIONS=$(TOP_CLEAN_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_ROUTE_THREADS) \
+	    openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route_clean.tcl \
+	    > $(TOP_BUILD)/logs/7_clean_$$round.log 2>&1; status=$$?; \
+	  tail -n 5 $(TOP_BUILD)/logs/7_clean_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then echo "clean: detailed routing round $$round failed"; exit 1; fi; \
+	done; test -f $@.tmp || { echo "clean: no finished round in $(TOP_CLEAN_ROUNDS)"; exit 1; }
+	mv $@.def $(TOP_BUILD)/7_clean.def
+	mv $@.tmp $@
+
+.PHONY: top-clean
+top-clean: $(TOP_BUILD)/7_clean.odb
+
 # stage 8: timing and electrical ECO on the routed top, as the lane's first ECO runs it,
 # with the sign-off command's parasitics of the routed database. flow/lane/eco.tcl reads
 # the top's corners (CORNERS_TCL) and buffers no port (the top's ports are registered in
 # the columns and the channel beside their pins); it repairs slew and capacitance, upsizes
 # slow clock drivers, repairs setup and then hold in func and shift at both corners, and
-# routes the touched nets globally. flow/lane/eco_route.tcl routes them in detail, a round
+# routes the touched nets globally. flow/top/route_clean.tcl routes them in detail, a round
 # a session. The threshold swap and repair then ends the stage without changing a wire.
 TOP_ECO_SPEF_DIR ?= build/signoff/rec_top_spef/parasitics
 TOP_ECO_SETUP_MARGIN := 5
@@ -204,33 +238,37 @@ TOP_ECO_CLOCK_SLEW := 57
 TOP_ECO_CLOCK_UPSIZE := BUFx12f_ASAP7_75t_$(PRIMARY_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_TAG) BUFx24_ASAP7_75t_$(PRIMARY_TAG)
 TOP_ECO_PADDING := 1
 TOP_ECO_ROUTE_ROUNDS := 8
+# The lane's ECO rounds allow 64 passes; at the top a pass over the whole die takes about
+# ten minutes even with few violations left (run top_27), so the rounds stop after 21.
+TOP_ECO_ROUTE_ITERATIONS := 20
 TOP_VT_MARGIN := 20
 TOP_VT_REPAIR_MARGIN := 5
 TOP_ECO_SETTINGS = $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) "$(TOP_ECO_CLOCK_UPSIZE)" \
   $(TOP_ECO_PADDING) "$(TOP_FILL_CELLS)"
 
-$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef &: $(TOP_BUILD)/7_route.odb
-	signoff run signoff/rec_top.toml --only parasitics -D final=7_route --out $(patsubst %/,%,$(dir $(TOP_ECO_SPEF_DIR)))
+$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef &: $(TOP_BUILD)/7_clean.odb
+	signoff run signoff/rec_top.toml --only parasitics -D final=7_clean --out $(patsubst %/,%,$(dir $(TOP_ECO_SPEF_DIR)))
 	@test -f $(TOP_ECO_SPEF_DIR)/SS.spef -a -f $(TOP_ECO_SPEF_DIR)/FF.spef || { echo "eco: no parasitics in $(TOP_ECO_SPEF_DIR)"; exit 1; }
 
-$(TOP_BUILD)/8_eco.stamp: FORCE $(TOP_BUILD)/7_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef
-	@$(STAMP) $@ $(TOP_BUILD)/7_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
+$(TOP_BUILD)/8_eco.stamp: FORCE $(TOP_BUILD)/7_clean.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef
+	@$(STAMP) $@ $(TOP_BUILD)/7_clean.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
 	  flow/top/corners.tcl $(TOP_SDC_ALL) $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_ECO_SETTINGS)
 
 $(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
-	IN_ODB=$(TOP_BUILD)/7_route.odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS="SS FF" \
+	IN_ODB=$(TOP_BUILD)/7_clean.odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS="SS FF" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PORT_BUFFER=none \
 	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_UPSIZE="$(TOP_ECO_CLOCK_UPSIZE)" ECO_PADDING=$(TOP_ECO_PADDING) \
 	  ECO_NEIGHBOUR_REACH=0 THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco.log
 	mv $@.tmp $@
 
-$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/lane/eco_route.tcl
+$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/top/route_clean.tcl
 	rm -f $(TOP_BUILD)/8_eco_nets.txt
 	for round in $$(seq 1 $(TOP_ECO_ROUTE_ROUNDS)); do \
 	  IN_ODB=$(TOP_BUILD)/8_eco_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/8_eco_nets.txt ROUND=$$round \
-	    ROUND_LOG=$(TOP_BUILD)/logs/8_eco_route_$$round.drt.log ECO_REROUTE_ALL=0 FILL_CELLS="$(TOP_FILL_CELLS)" \
-	    THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco_route.tcl \
+	    ROUND_LOG=$(TOP_BUILD)/logs/8_eco_route_$$round.drt.log REPORT=$(TOP_BUILD)/reports/8_eco_route.drc.rpt \
+	    ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	    THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route_clean.tcl \
 	    > $(TOP_BUILD)/logs/8_eco_route_$$round.log 2>&1; status=$$?; \
 	  tail -n 5 $(TOP_BUILD)/logs/8_eco_route_$$round.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
@@ -249,6 +287,9 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco_route.odb flow/common/vt_swap.tcl flo
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/8_eco.odb
 
+# the top's final database, which the report, the GDS, the views and sign-off read
+TOP_FINAL := 8_eco
+
 # routed layout picture
 $(TOP_BUILD)/7_route.png: $(TOP_BUILD)/7_route.odb flow/common/picture.py
 	IN_ODB=$< OUT_PNG=$@ $(ORPYTHON) flow/common/picture.py 2>&1 | tee $(TOP_BUILD)/logs/7_route.png.log
@@ -256,7 +297,7 @@ $(TOP_BUILD)/7_route.png: $(TOP_BUILD)/7_route.odb flow/common/picture.py
 # stage 8: extracted timing in each mode at SS and FF, one corner and one mode a session,
 # and the clock pin slew at TT
 TOP_FINAL_RUNS := func_SS func_FF shift_SS shift_FF func_TT
-TOP_FINAL_DEPS = $(TOP_BUILD)/7_route.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_SDC_ALL)
+TOP_FINAL_DEPS = $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/final.tcl flow/top/corners.tcl $(TOP_SDC_ALL)
 
 # the first session extracts and writes the SPEF that the later ones read
 $(TOP_BUILD)/8_final.txt: $(TOP_FINAL_DEPS) | libs
@@ -265,7 +306,7 @@ $(TOP_BUILD)/8_final.txt: $(TOP_FINAL_DEPS) | libs
 	for run in $(TOP_FINAL_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; sdc=$(TOP_SDC_FUNC); \
 	  if [ $$mode = shift ]; then sdc=$(TOP_SDC_SHIFT); fi; \
-	  IN_ODB=$(TOP_BUILD)/7_route.odb REPORT=$(TOP_BUILD)/reports/8_final_$$run SPEF=$(TOP_BUILD)/rec_top.spef \
+	  IN_ODB=$(TOP_BUILD)/$(TOP_FINAL).odb REPORT=$(TOP_BUILD)/reports/8_final_$$run SPEF=$(TOP_BUILD)/rec_top.spef \
 	    MODE=$$mode CORNERS=$$corner SDC=$$sdc LANE_REPORT=$(LANE_REPORT) $(TOP_CORNER_ENV) \
 	    $(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_final_$$run.log || exit 1; \
 	done
@@ -277,22 +318,22 @@ $(TOP_BUILD)/8_final.txt: $(TOP_FINAL_DEPS) | libs
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SRAM_LEF) $(LANE_LEF)
 TOP_CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds) $(LANE_GDS)
 
-$(TOP_BUILD)/rec_top.gds: $(TOP_BUILD)/7_route.odb flow/lane/gds.py
+$(TOP_BUILD)/rec_top.gds: $(TOP_BUILD)/$(TOP_FINAL).odb flow/lane/gds.py
 	@test -f $(LANE_GDS) || { echo "top-gds: $(LANE_GDS) is missing; run make lane-gds first"; exit 1; }
-	IN_DEF=$(TOP_BUILD)/7_route.def OUT_GDS=$@.tmp TOP=rec_top TECH_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	IN_DEF=$(TOP_BUILD)/$(TOP_FINAL).def OUT_GDS=$@.tmp TOP=rec_top TECH_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  LEFS="$(TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" ALLOW_EMPTY="fakeram.*" \
 	  $(PYTHON) flow/lane/gds.py 2>&1 | tee $(TOP_BUILD)/logs/9_gds.log
 	mv $@.tmp $@
 
 # hand-off views: abstract, Liberty at SS and FF each in a session of its own, netlist and SPEF
-$(TOP_BUILD)/rec_top.lef: $(TOP_BUILD)/7_route.odb flow/top/abstract.tcl
+$(TOP_BUILD)/rec_top.lef: $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/abstract.tcl
 	IN_ODB=$< OUT=$@ VIEW=lef $(OPENROAD) flow/top/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/abstract_lef.log
 
-$(TOP_BUILD)/rec_top.v: $(TOP_BUILD)/7_route.odb flow/top/abstract.tcl
+$(TOP_BUILD)/rec_top.v: $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/abstract.tcl
 	IN_ODB=$< OUT=$@ VIEW=netlist $(OPENROAD) flow/top/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/abstract_netlist.log
 
 $(TOP_BUILD)/rec_top_%.lib: $(TOP_BUILD)/8_final.txt flow/top/abstract.tcl flow/top/corners.tcl $(TOP_SDC_ALL) | libs
-	IN_ODB=$(TOP_BUILD)/7_route.odb OUT=$@ VIEW=lib CORNERS=$* SPEF=$(TOP_BUILD)/rec_top.spef $(TOP_CORNER_ENV) \
+	IN_ODB=$(TOP_BUILD)/$(TOP_FINAL).odb OUT=$@ VIEW=lib CORNERS=$* SPEF=$(TOP_BUILD)/rec_top.spef $(TOP_CORNER_ENV) \
 	  $(OPENROAD) flow/top/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/abstract_$*.log
 
 .PHONY: top-stitch top-tree top-cts top-route top-report top-gds top-views

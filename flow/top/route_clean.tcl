@@ -1,0 +1,94 @@
+# rec_top routing cleanup: the nets around the violations that the detailed route left are
+# routed anew along their global routes, and the router then repairs what is left. The
+# top's ECO routes its rerouted nets in detail with this script too, a round a session.
+#
+# NETS_FILE lists the nets (flow/top/clean_nets.py). Their wires come off, except the
+# trunk's, which keeps its tracks along the row and is mended in place by the router's
+# repair passes. A round that stops at DRT-1231 (a pin with no access point) adds that
+# pin's net to the list and exits with status 3, and the next round starts again from the
+# same database, as the ECO's routing rounds do.
+
+set_thread_count $::env(THREADS)
+read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+
+set listed {}
+if {[file exists $::env(NETS_FILE)]} {
+  set handle [open $::env(NETS_FILE)]
+  set listed [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+set removed 0
+set kept {}
+foreach name $listed {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    puts "route clean: listed net $name is not in the database"
+    exit 1
+  }
+  if {$trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $trunk_rule} {
+    lappend kept $name
+    continue
+  }
+  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "route clean: round $::env(ROUND), [llength $listed] listed nets, $removed wires removed, trunk nets kept: $kept"
+
+# With SKIP_EMPTY set and nothing listed there is nothing to route, and the database goes
+# on as it is. The ECO's rounds leave it unset: their nets lost their wires in eco.tcl.
+set log $::env(ROUND_LOG)
+set skip_empty [expr {[info exists ::env(SKIP_EMPTY)] && $::env(SKIP_EMPTY)}]
+if {$skip_empty && $listed eq ""} {
+  puts "route clean: no violation left by the route, nothing routed anew"
+  set handle [open $::env(REPORT) w]
+  close $handle
+} elseif {[catch {tee -file $log [list detailed_route -output_drc $::env(REPORT) -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]} message]} {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || $pins eq ""} {
+    puts "route clean: detailed routing stopped with $message"
+    exit 1
+  }
+  set handle [open $::env(NETS_FILE) a]
+  foreach {all pin_name} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "route clean: no instance for pin $pin_name"
+      exit 1
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[lsearch -exact $listed [$net getName]] >= 0} {
+      puts "route clean: pin $pin_name has no access point again, with its net [$net getName] routed anew"
+      exit 1
+    }
+    puts "route clean: pin $pin_name has no access point; net [$net getName] is routed anew in the next round"
+    puts $handle [$net getName]
+  }
+  close $handle
+  exit 3
+}
+
+# fill every row and write the database and DEF before any extraction
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(OUT_ODB)
+write_def [file rootname $::env(OUT_ODB)].def
