@@ -197,7 +197,10 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 # mended in place. Run top_27 held 67 violations in its last passes, 46 of them in one
 # cluster of CRC cells at the north strip's west end and 8 at two jogs of the trunk.
 TOP_CLEAN_REACH := 1.0
-TOP_CLEAN_ITERATIONS := 20
+# The router's passes from the fourteenth on are its guides-tiles passes, which took about
+# ten minutes each in run top_27 and removed 6 of 73 violations there; the cleanup and the
+# ECO's rounds stop after the thirteenth pass (0 to 12).
+TOP_CLEAN_ITERATIONS := 12
 TOP_CLEAN_ROUNDS := 4
 TOP_CLEAN_SETTINGS = $(TOP_CLEAN_REACH) $(TOP_CLEAN_ITERATIONS) "$(TOP_FILL_CELLS)"
 
@@ -238,9 +241,8 @@ TOP_ECO_CLOCK_SLEW := 57
 TOP_ECO_CLOCK_UPSIZE := BUFx12f_ASAP7_75t_$(PRIMARY_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_TAG) BUFx24_ASAP7_75t_$(PRIMARY_TAG)
 TOP_ECO_PADDING := 1
 TOP_ECO_ROUTE_ROUNDS := 8
-# The lane's ECO rounds allow 64 passes; at the top a pass over the whole die takes about
-# ten minutes even with few violations left (run top_27), so the rounds stop after 21.
-TOP_ECO_ROUTE_ITERATIONS := 20
+# The lane's ECO rounds allow 64 passes; the top's stop after 13, as the cleanup does.
+TOP_ECO_ROUTE_ITERATIONS := $(TOP_CLEAN_ITERATIONS)
 TOP_VT_MARGIN := 20
 TOP_VT_REPAIR_MARGIN := 5
 TOP_ECO_SETTINGS = $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) "$(TOP_ECO_CLOCK_UPSIZE)" \
