@@ -141,7 +141,7 @@ come from databases with whole-row reads, which the next runs replace.
 | top DRC, LVS, routing (sign-off) | clean | DRC 3 of 20 rule groups pass, LVS 481 shorts, routing 4 of 42 items (old interface) | top sign-off runs 01 and 02 | open, in `signoff/pending` |
 | top static IR at full load | <= 1.9% (sign-off and own check) | own check 1.75% VDD, 1.66% VSS on the new grid (placed top with its tree); sign-off 7.28% on run 15's route and old grid | top_18; top sign-off run 02 | open, in `signoff/pending` |
 | flat IR to every lane cell (own check) | <= 2.4% at full load (3% at 1.25 times) | 2.13% VDD, 2.15% VSS on the new grid | top_18 | met before routing |
-| lane static IR (own check, fed at the top's M7 landings) | <= 0.5% | 0.75% VDD, 0.74% VSS on the new grid (old interface) | top_18 | open, in `signoff/pending` |
+| lane static IR (own check, fed at the top's M7 landings) | <= 0.5% | 0.79% VDD, 0.66% VSS at 46.93 mW (every net at 0.2 transitions a cycle, about twice the workload's load); sign-off 0.484% at the workload's 23.58 mW | `make build/impl/ir/rec_lane.txt` on lane_15 with top_27's grid (commit 5f4d392); lane sign-off run 06 | open, in `signoff/pending` |
 | idle and one-lane power | <= 15% and <= 40% of full-load standard-cell power | 18.6% and 41.4% (12.503 and 27.816 of 67.216 mW) on run 15's route (old tree) and the old lane | `make power-loads` (`runs/power_ir_loads.rst`) | open, in `signoff/pending` |
 | SRAM enables in idle cycles | none | none in the idle, one-lane and workload runs | `make power-final` (old interface) | met |
 | flat timing with the lane netlists (own check) | setup and hold met in both modes at SS and FF | func SS setup -666.0 ps, func FF hold -92.9 ps (old interface) | `make impl-flat-timing` on run 15's route | open, in `signoff/pending` |
@@ -232,7 +232,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and, for
 | `make coverage` | line and branch coverage of both levels from the twelve runs, failing below 90% |
 | `make lane-cts`, `make lane-route`, `make lane-eco`, `make lane-eco2`, `make lane-gds`, `make lane-abstract` | the lane's scan stitching and clock tree, routing, the two ECOs on the routed lane (the second with its threshold swap), GDS and hand-off views |
 | `make top-place` | the top through placement on the lane's abstract |
-| `make top-scan top-stitch top-cts top-route top-report top-gds top-views` | the top's back end after placement |
+| `make top-scan top-stitch top-cts top-route top-clean top-eco top-report top-gds top-views` | the top's back end after placement: the route, the cleanup of the violations that it leaves, the ECO on the routed top with its threshold repair, and the report, GDS and views of the ECO's database |
 | `make scan-flush-lane`, `make fourstate-lane` (and `-top`) | the scan flush and the four-state reset simulation on netlists written from the databases |
 | `make impl-checks` | utilization, SLVT share, gated share, insertion and skew, static IR and flat timing |
 | `make power`, `make power-final` | gate-level idle, one-lane and workload runs, their power ratios and the SRAM enable check, on the synthesized netlists or on netlists written from both final databases |
