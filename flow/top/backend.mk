@@ -202,7 +202,12 @@ TOP_CLEAN_REACH := 1.0
 # ECO's rounds stop after the thirteenth pass (0 to 12).
 TOP_CLEAN_ITERATIONS := 12
 TOP_CLEAN_ROUNDS := 4
-TOP_CLEAN_SETTINGS = $(TOP_CLEAN_REACH) $(TOP_CLEAN_ITERATIONS) "$(TOP_FILL_CELLS)"
+# The cells inside the windows are spread first: two sites of padding on each side, moved
+# by at most 10 um, their nets routed again globally.
+TOP_CLEAN_PADDING := 2
+TOP_CLEAN_DISPLACEMENT := 10
+TOP_CLEAN_SETTINGS = $(TOP_CLEAN_REACH) $(TOP_CLEAN_ITERATIONS) "$(TOP_FILL_CELLS)" $(TOP_CLEAN_PADDING) \
+  $(TOP_CLEAN_DISPLACEMENT) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_CLOCK_MIN_LAYER) $(TOP_ROUTE_ADJUSTMENT)
 
 $(TOP_BUILD)/7_clean.stamp: FORCE $(TOP_BUILD)/7_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/reports/7_route.drc.rpt flow/top/clean_nets.py \
@@ -215,6 +220,9 @@ $(TOP_BUILD)/7_clean.odb: $(TOP_BUILD)/7_clean.stamp
 	  IN_ODB=$(TOP_BUILD)/reports/7_route.droute.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/7_clean_nets.txt ROUND=$$round SKIP_EMPTY=1 \
 	    ROUND_LOG=$(TOP_BUILD)/logs/7_clean_$$round.drt.log REPORT=$(TOP_BUILD)/reports/7_clean.drc.rpt \
 	    ROUTE_ITERATIONS=$(TOP_CLEAN_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_ROUTE_THREADS) \
+	    SPREAD_PADDING=$(TOP_CLEAN_PADDING) SPREAD_DISPLACEMENT=$(TOP_CLEAN_DISPLACEMENT) \
+	    WINDOWS_FILE=$(TOP_BUILD)/7_clean_nets.txt.windows MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
 	    openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route_clean.tcl \
 	    > $(TOP_BUILD)/logs/7_clean_$$round.log 2>&1; status=$$?; \
 	  tail -n 5 $(TOP_BUILD)/logs/7_clean_$$round.log; \

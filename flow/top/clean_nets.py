@@ -8,7 +8,8 @@ a routed segment, via or patch inside a window is written to OUT_NETS, one name 
 for flow/top/route_clean.tcl to take its wires off and route it again. Supply nets are
 special nets and are never listed. A report line that names a box but cannot be read, a
 report without a box while it counts violations, or a window that no net reaches stops the
-script with an error.
+script with an error. The windows themselves go to OUT_NETS.windows, one a line in
+microns (x0 y0 x1 y1).
 """
 
 import re
@@ -119,6 +120,10 @@ def main():
     with open(out, "w") as handle:
         for name in chosen:
             handle.write(name + "\n")
+    # the windows too, in microns, for the cleanup to spread the cells inside them
+    with open(out + ".windows", "w") as handle:
+        for x0, y0, x1, y1 in windows:
+            handle.write(f"{x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f}\n")
     print(f"clean_nets: {len(windows)} violations, windows grown by {reach} um, {len(chosen)} nets to route anew")
 
 

@@ -48,6 +48,95 @@ foreach name $listed {
 }
 puts "route clean: round $::env(ROUND), [llength $listed] listed nets, $removed wires removed, trunk nets kept: $kept"
 
+# With SPREAD_PADDING above zero, the cells inside the windows (WINDOWS_FILE) get that many
+# sites of padding on each side and are legalized again with every other cell locked, so
+# that a dense cluster spreads into the rows around it. Run top_27's last violations sat in
+# a cluster of CRC cells at 60% of the row area, in a strip at 25 to 34% elsewhere. The
+# moved cells' nets lose their wires and are routed again globally, then in detail below.
+set spread [expr {[info exists ::env(SPREAD_PADDING)] ? $::env(SPREAD_PADDING) : 0}]
+if {$spread > 0 && $listed ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  set handle [open $::env(WINDOWS_FILE)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] != 4} {
+      puts "route clean: cannot read window line '$line'"
+      exit 1
+    }
+    lappend windows [lmap value $line {expr {round($value * $dbu)}}]
+  }
+  close $handle
+  remove_fillers
+  global_route -start_incremental
+  set before {}
+  set padded {}
+  set padded_names {}
+  lassign [lindex $windows 0] ux0 uy0 ux1 uy1
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    set ux0 [expr {min($ux0, $x0)}]
+    set uy0 [expr {min($uy0, $y0)}]
+    set ux1 [expr {max($ux1, $x1)}]
+    set uy1 [expr {max($uy1, $y1)}]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    dict set before [$inst getName] [$inst getLocation]
+    set box [$inst getBBox]
+    if {[$box xMax] <= $ux0 || [$box xMin] >= $ux1 || [$box yMax] <= $uy0 || [$box yMin] >= $uy1} {
+      continue
+    }
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend padded $inst
+        dict set padded_names [$inst getName] 1
+        break
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $padded_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst $spread $spread
+  }
+  detailed_placement -max_displacement $::env(SPREAD_DISPLACEMENT)
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set moved 0
+  set spread_nets 0
+  foreach inst $padded {
+    if {[dict get $before [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr spread_nets
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "route clean: [llength $padded] cells in the windows padded by $spread sites, $moved moved, $spread_nets more wires removed"
+}
+
 # With SKIP_EMPTY set and nothing listed there is nothing to route, and the database goes
 # on as it is. The ECO's rounds leave it unset: their nets lost their wires in eco.tcl.
 set log $::env(ROUND_LOG)
