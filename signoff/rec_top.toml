@@ -4,11 +4,14 @@ patience = 3
 
 # The top is built and judged on the committed lane views in views/rec_lane. make
 # lane-abstract rebuilds them from the lane's final database in build/rec_lane, and
-# [[rebuilt]] holds the two sets equal. The GDS is always the rebuilt one.
+# [[rebuilt]] holds the two sets equal. The GDS is always the rebuilt one. final and
+# layout name the database and the GDS; -D final=7_clean -D layout=rec_top_7_clean
+# judges the cleaned route before the ECO.
 [vars]
 lane = "build/rec_lane"
 views = "views/rec_lane"
 final = "8_eco"
+layout = "rec_top"
 
 [[mode]]
 name = "func"
@@ -152,4 +155,4 @@ sources.VSS = [
 [files]
 synth = "build/synth/rec_top.v"
 odb = "build/rec_top/$final.odb"
-gds = "build/rec_top/rec_top.gds"
+gds = "build/rec_top/$layout.gds"
