@@ -197,10 +197,12 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 # mended in place. Run top_27 held 67 violations in its last passes, 46 of them in one
 # cluster of CRC cells at the north strip's west end and 8 at two jogs of the trunk.
 TOP_CLEAN_REACH := 1.0
-# The router's passes from the fourteenth on are its guides-tiles passes, which took about
-# ten minutes each in run top_27 and removed 6 of 73 violations there; the cleanup and the
-# ECO's rounds stop after the thirteenth pass (0 to 12).
-TOP_CLEAN_ITERATIONS := 12
+# Once fewer than about a hundred violations are left the router turns to its guides-tiles
+# passes, which took about ten minutes each over the whole die in runs top_27 and top_28
+# (from pass 13 and pass 12 on) and removed 6 of 73 violations in run 27. The cleanup starts
+# from under a hundred, so it stops after six passes (0 to 5), and the ECO's rounds, which
+# route more nets, after nine (0 to 8).
+TOP_CLEAN_ITERATIONS := 5
 TOP_CLEAN_ROUNDS := 4
 # The cells inside the windows are spread first: two sites of padding on each side, moved
 # by at most 10 um, their nets routed again globally.
@@ -249,8 +251,9 @@ TOP_ECO_CLOCK_SLEW := 57
 TOP_ECO_CLOCK_UPSIZE := BUFx12f_ASAP7_75t_$(PRIMARY_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_TAG) BUFx24_ASAP7_75t_$(PRIMARY_TAG)
 TOP_ECO_PADDING := 1
 TOP_ECO_ROUTE_ROUNDS := 8
-# The lane's ECO rounds allow 64 passes; the top's stop after 13, as the cleanup does.
-TOP_ECO_ROUTE_ITERATIONS := $(TOP_CLEAN_ITERATIONS)
+# The lane's ECO rounds allow 64 passes; the top's stop after nine, for the reason given
+# at the cleanup.
+TOP_ECO_ROUTE_ITERATIONS := 8
 TOP_VT_MARGIN := 20
 TOP_VT_REPAIR_MARGIN := 5
 TOP_ECO_SETTINGS = $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) "$(TOP_ECO_CLOCK_UPSIZE)" \
