@@ -88,14 +88,16 @@ TOP_ROUTE_THREADS := 10
 # hardened lanes, and a quarter held back on M2 to M7 (the lane's setting) left 134,739
 # gcell overflows after two rounds on run 14's tree, against 5,674 with none.
 TOP_ROUTE_ADJUSTMENT := 0
-# The detailed route stops after at most 14 passes (0 to 13) and goes on to fill, GDS and
+# The detailed route stops after at most 12 passes (0 to 11) and goes on to fill, GDS and
 # sign-off with any violations left listed. Up to run top_25 it stopped after three passes,
 # since none converged (top_15: 117,385, 89,471 and 87,241; top_25: 50,163, 26,074, 23,404).
-# Run top_27 reached 67 violations in pass 13 and held at 67 in pass 14 and in pass 15 up
-# to half its tiles, in the router's guides-tiles passes, at about ten minutes a pass; the
-# violations left go to the cleanup stage after the route (7_clean), which routes the nets
-# of each violation's window anew.
-TOP_ROUTE_ITERATIONS := 13
+# Below about a hundred violations the router turns to its guides-tiles passes, which give
+# each violation a worker as large as its net's guide. The trunk's violations then take
+# workers along the whole trunk: run top_27 held at 67 violations over two such passes of
+# ten minutes, and run top_28's first such pass (pass 12, from 94 violations) ran single-
+# threaded for over an hour and was stopped. The violations left go to the cleanup stage
+# after the route (7_clean), which routes the nets of each violation's window anew.
+TOP_ROUTE_ITERATIONS := 11
 # The incremental global route after repair ran over 75 minutes in maze routing (run top_14),
 # so the whole design is routed globally again instead.
 TOP_GRT_AFTER_REPAIR := full
