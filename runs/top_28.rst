@@ -1,0 +1,106 @@
+Top run 28: run 27's route to its end, then the cleanup stage
+=============================================================
+
+Run 27 was ended in its sixteenth detailed-route pass by the end of a
+session, with no routed database. Run 28 routes the same placed top and tree
+again (commit 051d7d9; the RTL, floorplan, placement, tree and route scripts
+are run 27's), in the same separate checkout with its own build folder and the
+committed lane views, at 10 threads. Its global route and repair were made
+again (an unintended start of the stage without its resume setting, stopped in
+the first detailed-route pass) and the detailed route then started from that
+globally routed database (``RESUME=1``), to stop after pass 13
+(``TOP_ROUTE_ITERATIONS``, commit 051d7d9), where run 27 reached its 67 and
+then held there.
+
+Detailed route
+--------------
+
+The route does not repeat run 27's passes exactly, although the thread count
+is the same: run 27 went from the global route to the detailed route in one
+session, and run 28 read the globally routed database back from disk first.
+
+=====  ===================  ===================
+pass   run 27               run 28
+=====  ===================  ===================
+0      44,642               44,539
+1      16,762               17,213
+2      14,802               14,713
+3      4,689                4,801
+4      2,847                2,842
+5      1,795                1,865
+6      1,467                1,603
+7      1,313                1,374
+8      1,044                1,078
+9      689                  666
+10     255                  286
+11     121                  94
+12     73                   stopped at 88, half its workers done
+13     67                   (not run)
+=====  ===================  ===================
+
+The router turned to its guides-tiles passes at pass 12 here and at pass 13
+in run 27, once fewer than about a hundred violations were left. Pass 12
+reached half its workers in two minutes, with 88 violations, and then ran on
+one thread for over an hour (load average 1.00 on 15 cores) until it was
+stopped. A backtrace of the router at that point:
+
+.. code-block:: text
+
+   #0 drt::FlexGridGraph::search(...)
+   #1 drt::FlexDRWorker::routeNet(drt::drNet*, ...)
+   #2 drt::FlexDRWorker::route_queue_main(...)
+   #4 drt::FlexDRWorker::main(drt::frDesign*)
+   #7 drt::FlexDR::processWorkersBatch(...)
+   #8 drt::FlexDR::guideTilesFlow(...)
+   #9 drt::FlexDR::searchRepair(...)
+
+In a guides-tiles pass the router gives each violation a worker whose box is
+the guide of the violating net that meets it (OpenROAD's
+``FlexDR::guideTilesFlow``, read in its public source). In the globally
+routed database the trunk's net ``clock_trunk_2_out`` has M6 guides of 80 um
+along the bank row (x 95.8 to 175.6 um and 175.6 to 255.9 um, one gcell
+tall), and ``pair_data[1526]``, which meets the trunk in one of the
+violations, has one of 73 um. A worker of that length holding the trunk's
+wide wire is the likely slow one; which worker it was was not traced. Run
+27's guides-tiles passes took ten minutes each, probably for the same
+reason. No database of
+pass 11 was kept, since the stage writes one only at the end of the route.
+
+Run top_29 starts the same detailed route again from the same globally
+routed database, stopping after pass 11 (``TOP_ROUTE_ITERATIONS`` 11,
+commit 48cc053), so that the route ends before the guides-tiles passes and
+the cleanup stage takes the violations left. It was still routing when this
+record was written.
+
+Where the last violations are
+-----------------------------
+
+Run 27's 67 violations after pass 13 (``flow/top/markers.py`` on its placed
+database): 48 in the north strip (M2 16, M3 22, M4 5, cuts 5), 11 over the
+banks (all M6), 6 in the south strip, one in pin channel 0 and one over a
+lane. The north strip's 48 sit in one cluster of CRC cells and crossbar
+cells at x 101 to 110 um, y 221 to 225 um: 280 cells cover 60% of the row
+area in an 11 x 6 um window there, against 25 to 34% in 15 to 30 um windows
+elsewhere in the strips. The 11 over the banks are on the trunk's
+``clock_trunk_2_out``: 8 are the kit's rule that a metal shape be a rectangle
+(``LEF58_RECTONLY`` on M6), at two places where the router moved the 0.16 um
+trunk wire by one track and joined the two pieces through M5, which leaves an
+M6 outline with a step. Run 25's routed database shows the same pattern
+(segments at y 175.376 and 175.440 um, joined at x 208.956 um).
+
+Cleanup
+-------
+
+The cleanup stage (``make top-clean``: ``flow/top/clean_nets.py``,
+``flow/top/route_clean.tcl``) takes each violation's box grown by 1 um as a
+window, pads the cells inside the windows by two sites on each side and
+legalizes them with every other cell locked (at most 10 um of movement),
+routes the moved cells' nets again globally, takes the wires off every net
+with a wire inside a window, except the trunk's, and routes in detail for at
+most six passes. It has not run yet. The trunk's violations still need a cure
+of their own: the cleanup keeps the trunk's wire, and once fewer than about a
+hundred violations are left its passes are guides-tiles passes too, with the
+same long workers. Ways to cure them at the source, none tried yet: give the
+trunk's M6 guides one continuous box along the row, so that track assignment
+puts the whole trunk on one track; or draw the trunk's M6 and M7 wires by
+script on fixed tracks before the detailed route.

@@ -70,10 +70,24 @@ pass, and run top_27 takes the two changes that removed the congestion back
 to 12 um pin channels (`flow/top/floorplan.py`, commit a1d0c70): its route
 converges at 12 um too: 44,642, 16,762, 14,802, 4,689, 2,847, 1,795, 1,467,
 1,313, 1,044, 689, 255, 121, 73, 67 and 67 violations over its first 15
-passes, against run 23's 84,704 after one (`runs/top_27.rst`); it was still
-routing, with no routed database yet, when this was written. No routed top has been extracted, repaired on its routed
-database or signed off with the half-row RTL yet; the ECO stage for it
-(`make top-eco`) is written but has not run. Its extracted timing on run
+passes, against run 23's 84,704 after one (`runs/top_27.rst`). Run 27 was
+ended by the end of a session before the route finished. Run top_28 routed
+the same database again from its global route (`runs/top_28.rst`) and
+reached 94 violations after pass 11; its pass 12, the router's first
+guides-tiles pass, then ran on one thread for over an hour and was stopped.
+In those passes each violation gets a worker as large as its net's guide,
+and the trunk's violations, where its 0.16 um M6 wire moves by one track and
+breaks the M6 rule that a shape be a rectangle, sit on 80 um guides along
+the bank row. The route now stops after pass 11 (commit 48cc053), and a
+cleanup stage (`make top-clean`) spreads the cells around each violation
+left and routes the nets there anew; it is written and was tried on an older
+database up to its detailed route, but has not run on this one. Run top_29,
+the route to pass 11 again, was still routing at hand-in. The trunk's jogs
+need a cure at the source, which no run has tried yet (`runs/top_28.rst`).
+No routed top has been extracted, repaired on its routed database or signed
+off with the half-row RTL yet; the ECO stage for it (`make top-eco`, which
+now reads the cleanup's database and whose database the report, GDS, views
+and sign-off read) is written but has not run. Its extracted timing on run
 25's unfinished route (`flow/top/final.tcl`, func) read SS setup -56.5 ps
 and SS hold -56.4 ps (bank read data into the crossbar's response
 registers, whose clock arrives 314 ps after the banks'), FF hold -5.3 ps,
@@ -102,11 +116,13 @@ run 15's route), which judged the whole-row interface and so does not stand
 for the current RTL. Lane sign-off run 03 (SIGNOFF PASS) judged the
 whole-row lane.
 
-CI (`make -j4 ci`) passed from a clean clone at commit c8ae98c in 21 min
-40 s, over the 20-minute aim, with a top route and a lane route running
-beside it on the same machine; at 87042b3, on a quiet machine, it took
-18 min 6 s. The later commits change the top's floorplan script, which CI
-does not run, and documents. At 7fba30d it failed its floorplan check, which held the smaller
+CI (`make -j4 ci`) passed from a clean clone at commit 5f4d392 in 23 min
+45 s, over the 20-minute aim, with a top route at 10 threads and a lane drop
+check running beside it on the same machine; at c8ae98c, also under load, it
+took 21 min 40 s, and at 87042b3, on a quiet machine, 18 min 6 s. The
+later commits change the top's back-end stages after placement and the
+sign-off configuration's file names, which CI does not run, and documents;
+CI has not been run on them. At 7fba30d it failed its floorplan check, which held the smaller
 half-row lane to 54% utilization in the frozen outline; the check now asks
 for at most the planned utilization there.
 
@@ -133,7 +149,7 @@ come from databases with whole-row reads, which the next runs replace.
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -23.3 ps (-8.3 ps in top_23, timing-driven) | top_27 (commit a1d0c70) | met at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | M6 53 to 60%; strips 43 to 59%, the south strip at the row's middle 78.3% | top_20 global route (`make top-budget-grt`) | open |
-| top routing | clean on M1 to M7 | with 12 um pin channels: 67 violations after 15 passes, still routing (84,704 after one pass in top_23); with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_26 (commit c8ae98c) | open, in `signoff/pending` |
+| top routing | clean on M1 to M7 | with 12 um pin channels: 67 violations after pass 13 (top_27), 94 after pass 11 (top_28, whose pass 12 was stopped after an hour on one thread); 84,704 after one pass in top_23; with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_28 (commit 051d7d9); top_26 (commit c8ae98c) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps; routed figure only for the old tree (876.8 ps) | top_19 (tree stage on run 15's placement); top_15 | open, in `signoff/pending` |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
 | clock slew at every clock network pin, top (own check) | <= 60 ps at TT | 140.5 ps, 123 pins over (trunk tree, global-route parasitics) | top_19 | open, in `signoff/pending` |
