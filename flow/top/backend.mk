@@ -58,6 +58,8 @@ GATE_FANOUT_BUFFER := BUFx8_ASAP7_75t_$(TOP_CLOCK_TAG)
 GATE_TAP_BUFFER := BUFx4f_ASAP7_75t_$(TOP_CLOCK_TAG)
 LEAF_REACH := 20
 BALANCE_ROUNDS := 6
+# each region's registers north and south of the bank row's middle on branches of their own
+REGISTER_SIDES := 1
 # the arrival that the neighbours build to, and the lane's register span behind its clk pin
 # (SS and FF, from the half-row lane's own clock check in its final report, run lane_14)
 PORT_CLOCK_ARRIVAL := 545
@@ -132,7 +134,7 @@ TOP_TREE_SETTINGS = $(TOP_CTS_ROOT_BUFFER) "$(TOP_CTS_BUFFERS)" $(TOP_CTS_CLUSTE
   "$(TOP_CTS_OPTIONS)" $(TRUNK_BUFFER) $(TRUNK_REACH) $(TRUNK_ROOT_DROP) "$(TRUNK_LAYERS)" $(TRUNK_NDR_WIDTH) \
   $(TRUNK_NDR_SPACING) $(TAP_BUFFER) $(LANE_GATE_REACH) $(LANE_GATE_CELL) $(LANE_GATE_CLEARANCE) $(LANE_DELAY_BUFFER) \
   $(LANE_DELAY_GUESS) $(BRANCH_DELAY_BUFFER) $(BRANCH_DELAY_GUESS) "$(GATE_CLASSES)" $(GATE_GROUP) $(GATE_GROUP_LIMIT) \
-  $(GATE_FANOUT_BUFFER) $(GATE_TAP_BUFFER) $(LEAF_REACH) $(BALANCE_ROUNDS) $(PORT_CLOCK_ARRIVAL) "$(LANE_CLOCK_SPAN)" \
+  $(GATE_FANOUT_BUFFER) $(GATE_TAP_BUFFER) $(LEAF_REACH) $(BALANCE_ROUNDS) $(REGISTER_SIDES) $(PORT_CLOCK_ARRIVAL) "$(LANE_CLOCK_SPAN)" \
   $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_CLOCK_MIN_LAYER) $(DONT_USE)
 
 $(TOP_BUILD)/6_1_tree.stamp: FORCE $(TOP_BUILD)/5_stitch.odb | libs
@@ -150,9 +152,19 @@ $(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/6_1_tree.stamp
 	  BRANCH_DELAY_BUFFER=$(BRANCH_DELAY_BUFFER) BRANCH_DELAY_GUESS=$(BRANCH_DELAY_GUESS) GATE_CLASSES="$(GATE_CLASSES)" \
 	  GATE_GROUP=$(GATE_GROUP) GATE_GROUP_LIMIT=$(GATE_GROUP_LIMIT) GATE_FANOUT_BUFFER=$(GATE_FANOUT_BUFFER) \
 	  GATE_TAP_BUFFER=$(GATE_TAP_BUFFER) LEAF_REACH=$(LEAF_REACH) BALANCE_ROUNDS=$(BALANCE_ROUNDS) \
-	  PORT_CLOCK_ARRIVAL=$(PORT_CLOCK_ARRIVAL) LANE_CLOCK_SPAN="$(LANE_CLOCK_SPAN)" \
+	  PORT_CLOCK_ARRIVAL=$(PORT_CLOCK_ARRIVAL) LANE_CLOCK_SPAN="$(LANE_CLOCK_SPAN)" REGISTER_SIDES=$(REGISTER_SIDES) \
 	  $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_1_tree.log
 	mv $@.tmp $@
+
+# clock arrival at each of the top's registers by branch of the tree, on the tree stage's
+# database with placement estimates, one corner a session
+$(TOP_BUILD)/reports/tree_%.txt: $(TOP_BUILD)/6_cts.odb flow/top/tree_report.tcl flow/top/corners.tcl | libs
+	@mkdir -p $(@D)
+	IN_ODB=$< OUT=$@ CORNERS=$* $(TOP_CORNER_ENV) $(OPENROAD) flow/top/tree_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/tree_$*.log
+	cat $@.summary
+
+.PHONY: top-tree-report
+top-tree-report: $(TOP_BUILD)/reports/tree_SS.txt $(TOP_BUILD)/reports/tree_FF.txt
 
 # the chains reordered by clock leaf, so that shift steps stay within a leaf
 $(TOP_BUILD)/6_1_restitch.stamp: FORCE $(TOP_BUILD)/6_1_tree.odb

@@ -272,8 +272,16 @@ foreach term $sinks {
   if {$inst in [lmap entry $lane_gates {lindex $entry 1}]} {
     continue
   }
-  set region [nearest_region [lindex [centre_of [$inst getBBox]] 0]]
-  $term connect [branch_net $region [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]]
+  lassign [centre_of [$inst getBBox]] x y
+  set region [nearest_region $x]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  # With REGISTER_SIDES set, a region's registers north and south of the bank row's middle
+  # take a branch each: run top_27's middle branch reached its registers north of the row
+  # 100 ps after those south of it, because the builder does not balance across the row.
+  if {$kind eq "registers" && $::env(REGISTER_SIDES)} {
+    set kind registers_[expr {$y > $row_y ? "north" : "south"}]
+  }
+  $term connect [branch_net $region $kind]
 }
 dict for {name branch} $branches {
   puts [format "cts: branch %s with %d sinks" $name [llength [lsearch -all [lmap term [[lindex $branch 1] getITerms] {$term isInputSignal}] 1]]]
