@@ -8,6 +8,8 @@ on run 27's stitched database (``5_stitch.odb``, the same placement that runs
 27 to 29 route). Each ran the tree stage's recipe (``flow/top/cts.tcl`` with
 the stage's settings from ``flow/top/backend.mk``) at 4 threads into a
 scratch folder, beside run 29's route; none went on to repair or routing.
+The two clone trials ran a version of ``flow/top/cts.tcl`` with a gate
+cloning step that was not kept and is not committed.
 
 Where the spread is
 -------------------
@@ -49,6 +51,12 @@ registers by side (REGISTER_SIDES 1)      474.2 to 615.4,    295.6 to 400.8,
                                           skew 141.2         skew 105.2
 by side, and a third gate class at        457.1 to 599.9,    290.8 to 387.1,
 170 ps (GATE_CLASSES 90 130 170)          skew 142.7         skew 96.2
+by side, and a clone of each clock gate   481.4 to 614.5,    299.8 to 400.1,
+with 8 or more registers on both sides    skew 133.1         skew 100.3
+of the row (8 clones)
+by side, and a clone of each gate for     478.2 to 621.0,    292.6 to 412.7,
+each region and side beyond its largest   skew 142.8         skew 120.1
+(21 clones of 19 gates)
 ========================================  =================  =================
 
 With each region's registers split into a branch north and a branch south
@@ -60,8 +68,14 @@ deepest class. A third gate class narrows FF to 96.2 ps but leaves SS at
 142.7 ps, since its deepest class still spans 457.1 to 587.8 ps: the spread
 is below single gates, not between classes.
 
-``REGISTER_SIDES`` is now 1 (commit of this record), so the next tree stage
-builds the split branches; the gate classes stay at 90 and 130 ps. The cure
-that the gate branches need next is a clone of each wide gate for each side
-of the row or each region, so that no gate's registers straddle the row. No
+Cloning the gates whose registers straddle the row took 8 ps more off at SS
+and 5 ps at FF; cloning them for every region as well made both worse, and
+the deepest gate branch of the lane pair 0/2 region still spanned 478.2 to
+621.0 ps. Neither clone change was kept: the gain of the first is within
+what the builder varies by, and the spread that is left lies in that one
+branch, below gates that neither change split. Finding which registers in
+it arrive early (474 to 520 ps) is the next step.
+
+``REGISTER_SIDES`` is now 1 (the commit of this record), so the next tree
+stage builds the split branches; the gate classes stay at 90 and 130 ps. No
 routed top has the new tree yet.
