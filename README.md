@@ -102,7 +102,16 @@ SS and 362.3 ps at FF, skew 89.0 and 69.5 ps, and `lite_clk` 572.9 ps, with
 global-route parasitics; clock slew at TT fails (140.5 ps against 60). The
 route stage now keeps the trunk's non-default rule and takes off only the
 tree builder's own rules (`runs/top_ndr.rst`); runs 25 and 26 routed
-globally with it in under a minute and without GRT-0228.
+globally with it in under a minute and without GRT-0228. On run 27's
+placement (the one that runs 27 to 29 route) the tree stage read flat `clk`
+474.5 to 644.5 ps at SS, a skew of 170.0 ps, and 148.5 ps at FF. A report by
+branch (`make top-tree-report`) showed the middle branch reaching its
+registers north of the bank row 100 ps after those south of it, and each
+region's registers now take a branch on each side of the row
+(`REGISTER_SIDES`, commit 6ded845): on the same placement the tree stage
+then read 141.2 ps at SS and 105.2 ps at FF (`runs/top_30_tree.rst`). The
+rest lies in one gate branch of the lane pair 0/2 region. No routed top has
+the split branches yet.
 
 The top's grid is sized from a resistance budget (run top_18,
 `runs/top_18_grid.rst`, drop map `runs/top_18_ir.png`): M6 straps over the
@@ -150,7 +159,7 @@ come from databases with whole-row reads, which the next runs replace.
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | M6 53 to 60%; strips 43 to 59%, the south strip at the row's middle 78.3% | top_20 global route (`make top-budget-grt`) | open |
 | top routing | clean on M1 to M7 | with 12 um pin channels: 67 violations after pass 13 (top_27), 94 after pass 11 (top_28, whose pass 12 was stopped after an hour on one thread); 84,704 after one pass in top_23; with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_27 (commit a1d0c70); top_28 (commit 051d7d9); top_26 (commit c8ae98c) | open, in `signoff/pending` |
-| insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps; routed figure only for the old tree (876.8 ps) | top_19 (tree stage on run 15's placement); top_15 | open, in `signoff/pending` |
+| insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps (run 15's placement); on run 27's placement at the tree stage clk 644.5 ps SS with 170.0 ps skew, 141.2 ps with the registers split by side of the row (105.2 ps at FF); routed figure only for the old tree (876.8 ps) | top_19; top_27; trials top_30 (commit 6ded845); top_15 | open, in `signoff/pending` |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
 | clock slew at every clock network pin, top (own check) | <= 60 ps at TT | 140.5 ps, 123 pins over (trunk tree, global-route parasitics) | top_19 | open, in `signoff/pending` |
 | top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | setup -366.3 ps at SS, hold -110.0 ps at FF on the unfinished route (old interface) | top sign-off run 02 | open, in `signoff/pending` |
