@@ -100,7 +100,12 @@ with a wire inside a window, except the trunk's, and routes in detail for at
 most six passes. It has not run yet. The trunk's violations still need a cure
 of their own: the cleanup keeps the trunk's wire, and once fewer than about a
 hundred violations are left its passes are guides-tiles passes too, with the
-same long workers. Ways to cure them at the source, none tried yet: give the
-trunk's M6 guides one continuous box along the row, so that track assignment
-puts the whole trunk on one track; or draw the trunk's M6 and M7 wires by
-script on fixed tracks before the detailed route.
+same long workers. Both of run 27's trunk jogs lie over the banks (x 209.05 um over
+``g_pair[1]``'s second bank, x 245.26 um over ``g_pair[2]``'s first), not at
+a station. The grid's M6 VSS strap there runs at y 176.32 to 176.864 um,
+0.86 um above the trunk, and the buses over the banks share the M6 tracks
+between the straps with it: one of the violations is between the trunk and
+``pair_data[1526]``. The trunk's guides are already one box per 80 um. So
+the cure is more likely a track of its own than longer guides: keep the
+buses off the trunk's track over the banks, or draw the trunk's M6 wire by
+script on one track before the detailed route. Neither has been tried.
