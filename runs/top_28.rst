@@ -109,3 +109,12 @@ between the straps with it: one of the violations is between the trunk and
 the cure is more likely a track of its own than longer guides: keep the
 buses off the trunk's track over the banks, or draw the trunk's M6 wire by
 script on one track before the detailed route. Neither has been tried.
+
+For the slow passes themselves, the route, the cleanup and the ECO's rounds
+now cut every guide longer than 10 um on the global router's grid before the
+detailed route (``flow/top/split_guides.tcl``, ``TOP_SPLIT_GUIDES``), so
+that a guides-tiles worker is at most 10 um long. On run 28's globally
+routed database that cut 17,950 guides into 79,769 pieces in 8 s, the
+trunk's 80 um M6 guides into pieces of 9.7 um. The router merges touching
+guides again before it routes, so the routing region of a net should not
+change. No detailed route has run with it yet, and run 29 runs without it.

@@ -100,6 +100,10 @@ TOP_ROUTE_ADJUSTMENT := 0
 # threaded for over an hour and was stopped. The violations left go to the cleanup stage
 # after the route (7_clean), which routes the nets of each violation's window anew.
 TOP_ROUTE_ITERATIONS := 11
+# Guides longer than this (um) are cut on the global router's grid before the detailed route,
+# the cleanup and the ECO's rounds, so that the guides-tiles passes get workers of this length
+# (flow/top/split_guides.tcl); the trunk's M6 guides are 80 um long.
+TOP_SPLIT_GUIDES := 10
 # The incremental global route after repair ran over 75 minutes in maze routing (run top_14),
 # so the whole design is routed globally again instead.
 TOP_GRT_AFTER_REPAIR := full
@@ -108,7 +112,7 @@ TOP_ROUTE_CONGESTION_ITERATIONS := 20
 # M6 and M7 ask of wide wires in place of the tree's 0.144 um.
 TOP_TRUNK_ROUTE_SPACING := 0.072
 TOP_FILL_CELLS := $(FILL_CELLS)
-TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_GRT_AFTER_REPAIR) $(TOP_ROUTE_CONGESTION_ITERATIONS) \
+TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_SPLIT_GUIDES) $(TOP_GRT_AFTER_REPAIR) $(TOP_ROUTE_CONGESTION_ITERATIONS) \
   $(TOP_TRUNK_ROUTE_SPACING) "$(TOP_FILL_CELLS)" $(TOP_TREE_SETTINGS) $(TOP_CTS_SETTINGS)
 
 TOP_CORNER_ENV = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" SRAM_LIB=$(TOP_SRAM_LIB) \
@@ -191,7 +195,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 
 # stage 7: global route, repair at SS and FF, detailed route, antennas and fill
 $(TOP_BUILD)/7_route.stamp: FORCE $(TOP_BUILD)/6_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_cts.odb flow/top/route.tcl flow/top/corners.tcl $(TOP_SDC_ALL) \
+	@$(STAMP) $@ $(TOP_BUILD)/6_cts.odb flow/top/route.tcl flow/top/split_guides.tcl flow/top/corners.tcl $(TOP_SDC_ALL) \
 	  $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_ROUTE_SETTINGS)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
@@ -200,7 +204,8 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	  CORNERS="SS FF" HOLD_REPAIR=0 $(TOP_CORNER_ENV) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  GRT_AFTER_REPAIR=$(TOP_GRT_AFTER_REPAIR) \
 	  ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) TRUNK_ROUTE_SPACING=$(TOP_TRUNK_ROUTE_SPACING) \
-	  FILL_CELLS="$(TOP_FILL_CELLS)" openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
+	  FILL_CELLS="$(TOP_FILL_CELLS)" SPLIT_GUIDES=$(TOP_SPLIT_GUIDES) \
+	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
 	mv $@.def $(TOP_BUILD)/7_route.def
 	mv $@.tmp $@
 
@@ -222,12 +227,12 @@ TOP_CLEAN_ROUNDS := 4
 # by at most 10 um, their nets routed again globally.
 TOP_CLEAN_PADDING := 2
 TOP_CLEAN_DISPLACEMENT := 10
-TOP_CLEAN_SETTINGS = $(TOP_CLEAN_REACH) $(TOP_CLEAN_ITERATIONS) "$(TOP_FILL_CELLS)" $(TOP_CLEAN_PADDING) \
+TOP_CLEAN_SETTINGS = $(TOP_CLEAN_REACH) $(TOP_CLEAN_ITERATIONS) $(TOP_SPLIT_GUIDES) "$(TOP_FILL_CELLS)" $(TOP_CLEAN_PADDING) \
   $(TOP_CLEAN_DISPLACEMENT) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_CLOCK_MIN_LAYER) $(TOP_ROUTE_ADJUSTMENT)
 
 $(TOP_BUILD)/7_clean.stamp: FORCE $(TOP_BUILD)/7_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/reports/7_route.drc.rpt flow/top/clean_nets.py \
-	  flow/top/route_clean.tcl -- $(TOP_CLEAN_SETTINGS)
+	  flow/top/route_clean.tcl flow/top/split_guides.tcl -- $(TOP_CLEAN_SETTINGS)
 
 $(TOP_BUILD)/7_clean.odb: $(TOP_BUILD)/7_clean.stamp
 	$(PYTHON) flow/top/clean_nets.py $(TOP_BUILD)/7_route.def $(TOP_BUILD)/reports/7_route.drc.rpt $(TOP_CLEAN_REACH) \
@@ -236,7 +241,7 @@ $(TOP_BUILD)/7_clean.odb: $(TOP_BUILD)/7_clean.stamp
 	  IN_ODB=$(TOP_BUILD)/reports/7_route.droute.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/7_clean_nets.txt ROUND=$$round SKIP_EMPTY=1 \
 	    ROUND_LOG=$(TOP_BUILD)/logs/7_clean_$$round.drt.log REPORT=$(TOP_BUILD)/reports/7_clean.drc.rpt \
 	    ROUTE_ITERATIONS=$(TOP_CLEAN_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_ROUTE_THREADS) \
-	    SPREAD_PADDING=$(TOP_CLEAN_PADDING) SPREAD_DISPLACEMENT=$(TOP_CLEAN_DISPLACEMENT) \
+	    SPREAD_PADDING=$(TOP_CLEAN_PADDING) SPREAD_DISPLACEMENT=$(TOP_CLEAN_DISPLACEMENT) SPLIT_GUIDES=$(TOP_SPLIT_GUIDES) \
 	    WINDOWS_FILE=$(TOP_BUILD)/7_clean_nets.txt.windows MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
 	    MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
 	    openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route_clean.tcl \
@@ -289,12 +294,12 @@ $(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco.log
 	mv $@.tmp $@
 
-$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/top/route_clean.tcl
+$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/top/route_clean.tcl flow/top/split_guides.tcl
 	rm -f $(TOP_BUILD)/8_eco_nets.txt
 	for round in $$(seq 1 $(TOP_ECO_ROUTE_ROUNDS)); do \
 	  IN_ODB=$(TOP_BUILD)/8_eco_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/8_eco_nets.txt ROUND=$$round \
 	    ROUND_LOG=$(TOP_BUILD)/logs/8_eco_route_$$round.drt.log REPORT=$(TOP_BUILD)/reports/8_eco_route.drc.rpt \
-	    ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	    ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" SPLIT_GUIDES=$(TOP_SPLIT_GUIDES) \
 	    THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route_clean.tcl \
 	    > $(TOP_BUILD)/logs/8_eco_route_$$round.log 2>&1; status=$$?; \
 	  tail -n 5 $(TOP_BUILD)/logs/8_eco_route_$$round.log; \

@@ -117,8 +117,13 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
   exit
 }
 
-# route in detail, with pin access on M1
+# route in detail, with pin access on M1; with SPLIT_GUIDES the long guides are cut first, so
+# that the router's guides-tiles passes get workers of that length (flow/top/split_guides.tcl)
 if {$resume ne "droute"} {
+  if {[info exists ::env(SPLIT_GUIDES)] && $::env(SPLIT_GUIDES) > 0} {
+    source [file dirname [info script]]/split_guides.tcl
+    split_guides $::env(SPLIT_GUIDES)
+  }
   detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
   # keep the detailed route, so that a failure in the steps after it loses no routing

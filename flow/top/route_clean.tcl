@@ -137,6 +137,12 @@ if {$spread > 0 && $listed ne ""} {
   puts "route clean: [llength $padded] cells in the windows padded by $spread sites, $moved moved, $spread_nets more wires removed"
 }
 
+# with SPLIT_GUIDES the long guides are cut first, as in the route stage
+if {[info exists ::env(SPLIT_GUIDES)] && $::env(SPLIT_GUIDES) > 0} {
+  source [file dirname [info script]]/split_guides.tcl
+  split_guides $::env(SPLIT_GUIDES)
+}
+
 # With SKIP_EMPTY set and nothing listed there is nothing to route, and the database goes
 # on as it is. The ECO's rounds leave it unset: their nets lost their wires in eco.tcl.
 set log $::env(ROUND_LOG)
