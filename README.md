@@ -81,9 +81,14 @@ breaks the M6 rule that a shape be a rectangle, sit on 80 um guides along
 the bank row. The route now stops after pass 11 (commit 48cc053), and a
 cleanup stage (`make top-clean`) spreads the cells around each violation
 left and routes the nets there anew; it is written and was tried on an older
-database up to its detailed route, but has not run on this one. Run top_29,
-the route to pass 11 again, was still routing at hand-in. The trunk's jogs
-need a cure at the source, which no run has tried yet (`runs/top_28.rst`).
+database up to its detailed route, but has not run on this one. The route,
+the cleanup and the ECO's rounds now cut every guide longer than 10 um on
+the global router's grid first, so that those passes get short workers
+(`flow/top/split_guides.tcl`, commit dbd867e); no detailed route has run
+with it yet. Run top_29, the route to pass 11 again without it, was still
+routing at hand-in. The trunk's jogs, which lie over the banks where the
+buses share the M6 tracks between the grid's straps with the trunk, need a
+cure at the source, which no run has tried yet (`runs/top_28.rst`).
 No routed top has been extracted, repaired on its routed database or signed
 off with the half-row RTL yet; the ECO stage for it (`make top-eco`, which
 now reads the cleanup's database and whose database the report, GDS, views
