@@ -69,8 +69,11 @@ pass 11 was kept, since the stage writes one only at the end of the route.
 Run top_29 starts the same detailed route again from the same globally
 routed database, stopping after pass 11 (``TOP_ROUTE_ITERATIONS`` 11,
 commit 48cc053), so that the route ends before the guides-tiles passes and
-the cleanup stage takes the violations left. It was still routing when this
-record was written.
+the cleanup stage takes the violations left. Its first two passes ended
+with 44,539 and 17,213 violations, as run 28's did, so a detailed route read
+back from the saved global route repeats itself at 10 threads; run 28 did
+not repeat run 27, which went on from its global route in the same session.
+Run 29 was still routing when this record was written.
 
 Where the last violations are
 -----------------------------
