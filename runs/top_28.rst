@@ -1,8 +1,8 @@
 Top run 28: run 27's route to its end, then the cleanup stage
 =============================================================
 
-Run 27 was ended in its sixteenth detailed-route pass by the end of a
-session, with no routed database. Run 28 routes the same placed top and tree
+Run 27 was stopped in its sixteenth detailed-route pass, with no routed
+database. Run 28 routes the same placed top and tree
 again (commit 051d7d9; the RTL, floorplan, placement, tree and route scripts
 are run 27's), in the same separate checkout with its own build folder and the
 committed lane views, at 10 threads. Its global route and repair were made
@@ -17,7 +17,7 @@ Detailed route
 
 The route does not repeat run 27's passes exactly, although the thread count
 is the same: run 27 went from the global route to the detailed route in one
-session, and run 28 read the globally routed database back from disk first.
+OpenROAD process, and run 28 read the globally routed database back from disk first.
 
 =====  ===================  ===================
 pass   run 27               run 28
@@ -69,10 +69,10 @@ pass 11 was kept, since the stage writes one only at the end of the route.
 Run top_29 starts the same detailed route again from the same globally
 routed database, stopping after pass 11 (``TOP_ROUTE_ITERATIONS`` 11,
 commit 48cc053), so that the route ends before the guides-tiles passes and
-the cleanup stage takes the violations left. Its first two passes ended
-with 44,539 and 17,213 violations, as run 28's did, so a detailed route read
+the cleanup stage takes the violations left. Its first three passes ended
+with 44,539, 17,213 and 14,713 violations, as run 28's did, so a detailed route read
 back from the saved global route repeats itself at 10 threads; run 28 did
-not repeat run 27, which went on from its global route in the same session.
+not repeat run 27, which went on from its global route in the same process.
 Run 29 was still routing when this record was written.
 
 Where the last violations are

@@ -71,7 +71,7 @@ to 12 um pin channels (`flow/top/floorplan.py`, commit a1d0c70): its route
 converges at 12 um too: 44,642, 16,762, 14,802, 4,689, 2,847, 1,795, 1,467,
 1,313, 1,044, 689, 255, 121, 73, 67 and 67 violations over its first 15
 passes, against run 23's 84,704 after one (`runs/top_27.rst`). Run 27 was
-ended by the end of a session before the route finished. Run top_28 routed
+stopped before its route finished, with no routed database. Run top_28 routed
 the same database again from its global route (`runs/top_28.rst`) and
 reached 94 violations after pass 11; its pass 12, the router's first
 guides-tiles pass, then ran on one thread for over an hour and was stopped.
