@@ -41,6 +41,10 @@ set port_buffers 0
 # asks for a buffer only where a port meets other logic (80 such ports on run top_35's
 # route). The lane leaves it unset and buffers every port with any load but a buffer.
 set skip_registers [expr {[info exists ::env(ECO_PORT_SKIP_REGISTERS)] && $::env(ECO_PORT_SKIP_REGISTERS)}]
+# ECO_PORT_BUFFER_CELLS names the cells that count as a port's buffer: BUF* for the lane.
+# The top adds HB*, the delay buffers that hold repair puts at ports: on run top_38's route
+# 296 of the 357 ports that BUF* alone named fed one such cell, and sign-off's check named 80.
+set buffer_cells [expr {[info exists ::env(ECO_PORT_BUFFER_CELLS)] ? $::env(ECO_PORT_BUFFER_CELLS) : {BUF*}}]
 set ports [expr {$::env(ECO_PORT_BUFFER) eq "none" ? {} : [get_ports -filter "direction == input"]}]
 foreach port $ports {
   set name [get_full_name $port]
@@ -55,7 +59,14 @@ foreach port $ports {
   set bare 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} {
+    set ref_name [get_property $cell ref_name]
+    set is_buffer 0
+    foreach pattern $buffer_cells {
+      if {[string match $pattern $ref_name]} {
+        set is_buffer 1
+      }
+    }
+    if {$is_buffer} {
       continue
     }
     if {$skip_registers && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
@@ -65,6 +76,31 @@ foreach port $ports {
   }
   if {$bare} {
     insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_[incr port_buffers]
+  }
+}
+# With ECO_PORT_OUTPUT_CELLS set (the top), an output port whose driver matches none of
+# its patterns gets a buffer too. On run top_38's route four outputs came straight from
+# NOR2 gates; the rest came from buffers or from inverters behind their registers.
+if {[info exists ::env(ECO_PORT_OUTPUT_CELLS)] && $::env(ECO_PORT_BUFFER) ne "none"} {
+  foreach port [get_ports -filter "direction == output"] {
+    set db_net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$db_net eq "NULL"} {
+      continue
+    }
+    set net [get_nets [$db_net getName]]
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set ref_name [get_property [get_cells -of_objects $pin] ref_name]
+      set bare 1
+      foreach pattern $::env(ECO_PORT_OUTPUT_CELLS) {
+        if {[string match $pattern $ref_name]} {
+          set bare 0
+        }
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_[incr port_buffers]
+    }
   }
 }
 puts "eco: $port_buffers port buffers"
