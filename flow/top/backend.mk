@@ -70,9 +70,12 @@ BALANCE_ROUNDS := 6
 # A head's delay buffers stand in a line along its station, this far apart (um), rather than
 # in a heap at the head (flow/top/cts.tcl, layout_delays).
 DELAY_CHAIN_PITCH := 0.54
-# The taps and branch heads at one station stand this far apart (um) along it, north and
-# south of the trunk in turn (flow/top/cts.tcl).
+# The taps, branch heads and the builder's buffers within STATION_REACH um of a station
+# stand this far apart (um) along it, north and south of the trunk in turn
+# (flow/top/cts.tcl). Up to run top_38 the spread took only taps and heads within 3 um.
 STATION_PITCH := 2.16
+STATION_REACH := 6
+STATION_SPREAD_NAMES := clock_tap_* clock_branch_* clkbuf_*
 # each region's registers north and south of the bank row's middle on branches of their own
 REGISTER_SIDES := 1
 # the arrival that the neighbours build to, and the lane's register span behind its clk pin
@@ -147,12 +150,18 @@ TOP_ROUTE_GRT_OPTIONS := -critical_nets_percentage 10 -resistance_aware
 # it (x 90 to 120 um, y 160 to 180 um), against run 34's 177 without it, so it is off (0).
 TOP_STRIP_ADJUSTMENT := 0
 TOP_STRIP_LAYERS := M2 M4
+# The share of M5 and M7 that the global route counts as taken over the first 10 um of pair 0's
+# east bank, where the gather chain's hops step down into pin channel 0 (flow/top/route.tcl):
+# run top_38's route left 55 of its 86 violations there.
+TOP_HOP_ADJUSTMENT := 0.5
+TOP_HOP_REACH := 10
+TOP_HOP_LAYERS := M5 M7
 # The trunk's rule keeps its 0.16 um width through routing, with the 0.072 um spacing that
 # M6 and M7 ask of wide wires in place of the tree's 0.144 um.
 TOP_TRUNK_ROUTE_SPACING := 0.072
 TOP_FILL_CELLS := $(FILL_CELLS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ITERATIONS) $(TOP_SPLIT_GUIDES) $(TOP_GRT_AFTER_REPAIR) $(TOP_ROUTE_CONGESTION_ITERATIONS) \
-  "$(TOP_ROUTE_GRT_OPTIONS)" $(TOP_STRIP_ADJUSTMENT) "$(TOP_STRIP_LAYERS)" \
+  "$(TOP_ROUTE_GRT_OPTIONS)" $(TOP_STRIP_ADJUSTMENT) "$(TOP_STRIP_LAYERS)" $(TOP_HOP_ADJUSTMENT) $(TOP_HOP_REACH) "$(TOP_HOP_LAYERS)" \
   $(TOP_TRUNK_ROUTE_SPACING) "$(TOP_FILL_CELLS)" $(TOP_TREE_SETTINGS) $(TOP_CTS_SETTINGS)
 
 TOP_CORNER_ENV = SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" SRAM_LIB=$(TOP_SRAM_LIB) \
@@ -178,11 +187,11 @@ TOP_TREE_SETTINGS = $(TOP_CTS_ROOT_BUFFER) "$(TOP_CTS_BUFFERS)" $(TOP_CTS_CLUSTE
   "$(TOP_CTS_OPTIONS)" $(TRUNK_BUFFER) $(TRUNK_REACH) $(TRUNK_ROOT_DROP) "$(TRUNK_LAYERS)" $(TRUNK_NDR_WIDTH) \
   $(TRUNK_NDR_SPACING) $(TAP_BUFFER) $(LANE_GATE_REACH) $(LANE_GATE_CELL) $(LANE_GATE_CLEARANCE) $(LANE_DELAY_BUFFER) \
   $(LANE_DELAY_GUESS) $(BRANCH_DELAY_BUFFER) $(BRANCH_DELAY_GUESS) "$(GATE_CLASSES)" $(GATE_GROUP) $(GATE_GROUP_LIMIT) \
-  $(GATE_FANOUT_BUFFER) $(GATE_TAP_BUFFER) $(LEAF_REACH) $(LEAF_SPLIT_GAP) $(BALANCE_ROUNDS) $(DELAY_CHAIN_PITCH) $(STATION_PITCH) $(REGISTER_SIDES) $(PORT_CLOCK_ARRIVAL) "$(LANE_CLOCK_SPAN)" \
+  $(GATE_FANOUT_BUFFER) $(GATE_TAP_BUFFER) $(LEAF_REACH) $(LEAF_SPLIT_GAP) $(BALANCE_ROUNDS) $(DELAY_CHAIN_PITCH) $(STATION_PITCH) $(STATION_REACH) "$(STATION_SPREAD_NAMES)" $(REGISTER_SIDES) $(PORT_CLOCK_ARRIVAL) "$(LANE_CLOCK_SPAN)" \
   $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_CLOCK_MIN_LAYER) $(DONT_USE)
 
 $(TOP_BUILD)/6_1_tree.stamp: FORCE $(TOP_BUILD)/5_stitch.odb | libs
-	@$(STAMP) $@ $(TOP_BUILD)/5_stitch.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) \
+	@$(STAMP) $@ $(TOP_BUILD)/5_stitch.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_FUNC) \
 	  $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_TREE_SETTINGS)
 
 $(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/6_1_tree.stamp
@@ -196,13 +205,14 @@ $(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/6_1_tree.stamp
 	  BRANCH_DELAY_BUFFER=$(BRANCH_DELAY_BUFFER) BRANCH_DELAY_GUESS=$(BRANCH_DELAY_GUESS) GATE_CLASSES="$(GATE_CLASSES)" \
 	  GATE_GROUP=$(GATE_GROUP) GATE_GROUP_LIMIT=$(GATE_GROUP_LIMIT) GATE_FANOUT_BUFFER=$(GATE_FANOUT_BUFFER) \
 	  GATE_TAP_BUFFER=$(GATE_TAP_BUFFER) LEAF_REACH=$(LEAF_REACH) LEAF_SPLIT_GAP=$(LEAF_SPLIT_GAP) BALANCE_ROUNDS=$(BALANCE_ROUNDS) DELAY_CHAIN_PITCH=$(DELAY_CHAIN_PITCH) STATION_PITCH=$(STATION_PITCH) \
+	  STATION_REACH=$(STATION_REACH) STATION_SPREAD_NAMES="$(STATION_SPREAD_NAMES)" \
 	  PORT_CLOCK_ARRIVAL=$(PORT_CLOCK_ARRIVAL) LANE_CLOCK_SPAN="$(LANE_CLOCK_SPAN)" REGISTER_SIDES=$(REGISTER_SIDES) \
 	  $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_1_tree.log
 	mv $@.tmp $@
 
 # clock arrival at each of the top's registers by branch of the tree, on the tree stage's
 # database with placement estimates, one corner a session
-$(TOP_BUILD)/reports/tree_%.txt: $(TOP_BUILD)/6_cts.odb flow/top/tree_report.tcl flow/top/corners.tcl | libs
+$(TOP_BUILD)/reports/tree_%.txt: $(TOP_BUILD)/6_cts.odb flow/top/tree_report.tcl flow/top/corners.tcl flow/top/rc.tcl | libs
 	@mkdir -p $(@D)
 	IN_ODB=$< OUT=$@ CORNERS=$* $(TOP_CORNER_ENV) $(OPENROAD) flow/top/tree_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/tree_$*.log
 	cat $@.summary
@@ -214,7 +224,7 @@ top-tree-report: $(TOP_BUILD)/reports/tree_SS.txt $(TOP_BUILD)/reports/tree_FF.t
 # estimates, at one corner; the specification's limit is 60 ps at TT
 TOP_SLEW_STAGE ?= 6_cts
 TOP_SLEW_LIMIT := 60
-$(TOP_BUILD)/reports/clock_slew_%.txt: $(TOP_BUILD)/$(TOP_SLEW_STAGE).odb flow/top/tree_slew.tcl flow/top/corners.tcl | libs
+$(TOP_BUILD)/reports/clock_slew_%.txt: $(TOP_BUILD)/$(TOP_SLEW_STAGE).odb flow/top/tree_slew.tcl flow/top/corners.tcl flow/top/rc.tcl | libs
 	@mkdir -p $(@D)
 	IN_ODB=$< CORNERS=$* SLEW_LIMIT=$(TOP_SLEW_LIMIT) $(TOP_CORNER_ENV) $(OPENROAD) flow/top/tree_slew.tcl 2>&1 | tee $@.log
 	grep '^tree_slew: ' $@.log > $@
@@ -232,7 +242,7 @@ $(TOP_BUILD)/6_1_restitch.odb: $(TOP_BUILD)/6_1_restitch.stamp
 	mv $@.tmp $@
 
 $(TOP_BUILD)/6_cts.stamp: FORCE $(TOP_BUILD)/6_1_restitch.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_1_restitch.odb flow/top/cts_repair.tcl flow/top/hold.tcl flow/top/corners.tcl flow/lane/sram_clock.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/6_1_restitch.odb flow/top/cts_repair.tcl flow/top/hold.tcl flow/top/corners.tcl flow/top/rc.tcl flow/lane/sram_clock.tcl \
 	  $(TOP_SDC_ALL) $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_CTS_SETTINGS)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
@@ -252,7 +262,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 
 # stage 7: global route, repair at SS and FF, detailed route, antennas and fill
 $(TOP_BUILD)/7_route.stamp: FORCE $(TOP_BUILD)/6_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_cts.odb flow/top/route.tcl flow/top/split_guides.tcl flow/top/corners.tcl $(TOP_SDC_ALL) \
+	@$(STAMP) $@ $(TOP_BUILD)/6_cts.odb flow/top/route.tcl flow/top/split_guides.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) \
 	  $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_ROUTE_SETTINGS)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
@@ -262,6 +272,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	  GRT_AFTER_REPAIR=$(TOP_GRT_AFTER_REPAIR) \
 	  ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) ROUTE_GRT_OPTIONS="$(TOP_ROUTE_GRT_OPTIONS)" \
 	  STRIP_ADJUSTMENT=$(TOP_STRIP_ADJUSTMENT) STRIP_LAYERS="$(TOP_STRIP_LAYERS)" \
+	  HOP_ADJUSTMENT=$(TOP_HOP_ADJUSTMENT) HOP_REACH=$(TOP_HOP_REACH) HOP_LAYERS="$(TOP_HOP_LAYERS)" \
 	  TRUNK_ROUTE_SPACING=$(TOP_TRUNK_ROUTE_SPACING) \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" SPLIT_GUIDES=$(TOP_SPLIT_GUIDES) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
@@ -333,10 +344,23 @@ top-cleanup: $(TOP_BUILD)/7_clean.odb
 # the top's corners (CORNERS_TCL) and buffers only the input ports that meet logic other
 # than buffers and registers, as sign-off's electrical check asks (the top's port registers
 # stand in the columns and the channel beside their pins); it repairs slew and capacitance, upsizes
-# slow clock drivers, repairs setup and then hold in func and shift at both corners, and
+# slow clock drivers, repairs setup and then hold in func and shift at SS, and
 # routes the touched nets globally. flow/top/route_clean.tcl routes them in detail, a round
 # a session. The threshold swap and repair then ends the stage without changing a wire.
 TOP_ECO_SPEF_DIR ?= build/signoff/rec_top_spef/parasitics
+
+# The estimates' wire resistance and capacitance per layer, fitted to sign-off's extraction of
+# a routed top: `make top-rc-fit` rewrites the committed flow/top/rc.tcl from the route's DEF
+# and the SPEF that the ECO reads (flow/top/rc_fit.py), with the extraction's cut resistance
+# (the platform's via figures, as sign-off sets them).
+TOP_RC_ROUTE ?= 7_route
+TOP_RC_SOURCE ?= $(TOP_BUILD)/$(TOP_RC_ROUTE).def
+TOP_RC_CUTS := V1=17.2 V2=17.2 V3=17.2 V4=11.8 V5=11.8 V6=8.2 V7=8.2 V8=6.3
+.PHONY: top-rc-fit
+top-rc-fit: $(TOP_BUILD)/$(TOP_RC_ROUTE).odb $(TOP_ECO_SPEF_DIR)/SS.spef flow/top/rc_fit.py
+	$(PYTHON) flow/top/rc_fit.py $(TOP_BUILD)/$(TOP_RC_ROUTE).def $(TOP_ECO_SPEF_DIR)/SS.spef flow/top/rc.tcl \
+	  $(addprefix --cut ,$(TOP_RC_CUTS)) --source "$(TOP_RC_SOURCE)"
+
 
 # The ECO reads the route's database. On run top_31 the cleanup took the route's 199
 # violations to 1,791, so it is no longer on the way to sign-off; TOP_ECO_INPUT=7_clean
@@ -371,7 +395,7 @@ $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef &: $(TOP_BUILD)/$(TOP_EC
 
 $(TOP_BUILD)/8_eco.stamp: FORCE $(TOP_BUILD)/$(TOP_ECO_INPUT).odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef
 	@$(STAMP) $@ $(TOP_BUILD)/$(TOP_ECO_INPUT).odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
-	  flow/top/corners.tcl $(TOP_SDC_ALL) $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_ECO_SETTINGS)
+	  flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) $(LANE_LIB_SS) $(LANE_LIB_FF) -- $(TOP_ECO_SETTINGS)
 
 $(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
 	IN_ODB=$(TOP_BUILD)/$(TOP_ECO_INPUT).odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS="$(TOP_ECO_CORNERS)" \
@@ -397,7 +421,7 @@ $(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/top/route_clean.tc
 	mv $@.def $(TOP_BUILD)/8_eco_route.def
 	mv $@.tmp $@
 
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco_route.odb flow/common/vt_swap.tcl flow/top/corners.tcl $(TOP_SDC_ALL) | libs
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco_route.odb flow/common/vt_swap.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) | libs
 	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(TOP_VT_MARGIN) VT_REPAIR=1 VT_REPAIR_MARGIN=$(TOP_VT_REPAIR_MARGIN) \
 	  CORNERS_TCL=flow/top/corners.tcl CORNERS="SS FF" THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/vt_swap.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco_vt.log
@@ -417,7 +441,7 @@ $(TOP_BUILD)/7_route.png: $(TOP_BUILD)/7_route.odb flow/common/picture.py
 # stage 8: extracted timing in each mode at SS and FF, one corner and one mode a session,
 # and the clock pin slew at TT
 TOP_FINAL_RUNS := func_SS func_FF shift_SS shift_FF func_TT
-TOP_FINAL_DEPS = $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/final.tcl flow/top/corners.tcl $(TOP_SDC_ALL)
+TOP_FINAL_DEPS = $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/final.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL)
 
 # the first session extracts and writes the SPEF that the later ones read
 $(TOP_BUILD)/8_final.txt: $(TOP_FINAL_DEPS) | libs
@@ -452,7 +476,7 @@ $(TOP_BUILD)/rec_top.lef: $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/abstract.tcl
 $(TOP_BUILD)/rec_top.v: $(TOP_BUILD)/$(TOP_FINAL).odb flow/top/abstract.tcl
 	IN_ODB=$< OUT=$@ VIEW=netlist $(OPENROAD) flow/top/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/abstract_netlist.log
 
-$(TOP_BUILD)/rec_top_%.lib: $(TOP_BUILD)/8_final.txt flow/top/abstract.tcl flow/top/corners.tcl $(TOP_SDC_ALL) | libs
+$(TOP_BUILD)/rec_top_%.lib: $(TOP_BUILD)/8_final.txt flow/top/abstract.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) | libs
 	IN_ODB=$(TOP_BUILD)/$(TOP_FINAL).odb OUT=$@ VIEW=lib CORNERS=$* SPEF=$(TOP_BUILD)/rec_top.spef $(TOP_CORNER_ENV) \
 	  $(OPENROAD) flow/top/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/abstract_$*.log
 

@@ -632,16 +632,28 @@ proc remove_delays {term count} {
 # them: sign-off's static drop peaked at such heaps (2.46% at pin channel 2 on run top_31's
 # route, 2.83% on VSS at pin channel 1 on run top_32's), whose M1 and M2 rails feed the
 # whole heap, and run 32's route left 36 violations at the stations of pin channels 0 and 1.
+# The heap takes every cell named by STATION_SPREAD_NAMES within STATION_REACH um of the
+# station, across and along the channel. With taps and heads alone within 3 um, run top_38's
+# route kept four BUFx16f in one column of abutting rows 3.3 um west of pin channel 2's
+# station (two gate branch heads and the builder's first buffers of two ingress gate trees,
+# clkbuf_0_*), beside six more at the station; sign-off's drop on VSS peaked there, 2.13%
+# against 1.9%, where run 37's route without them passed.
 set station_heaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clock_tap_* $name] && ![string match clock_branch_* $name]} {
+  set listed 0
+  foreach pattern $::env(STATION_SPREAD_NAMES) {
+    if {[string match $pattern $name]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
     continue
   }
   lassign [centre_of [$inst getBBox]] x y
   set index [nearest_station $x]
   lassign [lindex $stations $index] kind station_x station_y
-  if {abs($x - $station_x) < 3.0 && abs($y - $station_y) < 3.0} {
+  if {abs($x - $station_x) < $::env(STATION_REACH) && abs($y - $station_y) < $::env(STATION_REACH)} {
     dict lappend station_heaps $index $inst
   }
 }

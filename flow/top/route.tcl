@@ -83,6 +83,34 @@ if {$resume eq "0"} {
         $::env(STRIP_ADJUSTMENT) $::env(STRIP_LAYERS)]
     }
   }
+  # With HOP_ADJUSTMENT the router counts that share of HOP_LAYERS' tracks as taken over the
+  # first HOP_REACH um of pair 0's east bank beside pin channel 0, across the bank row. There
+  # the gather chain's hops from pair 1 and the chain's wires to the crossbar, all on M6, step
+  # to the heights of their cells in the channel on M5. On run top_38's global route 244 of
+  # the M5 guides between y 140 and 190 um over pair 0's east bank lay in its first 10 um, and
+  # 37 in the next 10; the detailed route's markers stayed there from the third pass (79) to
+  # the last (55), on M6 between the hops, on V5 and V6.
+  if {[info exists ::env(HOP_ADJUSTMENT)] && $::env(HOP_ADJUSTMENT) > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set east_bank ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [regexp {^g_pair\\?\[0\\?\]} [$inst getName]] \
+          && [$inst getOrient] ne "MY"} {
+        set east_bank [$inst getBBox]
+      }
+    }
+    if {$east_bank eq ""} {
+      puts "route: no east bank of pair 0 for the hop adjustment"
+      exit 1
+    }
+    set region [list [expr {[$east_bank xMin] / double($dbu)}] [expr {[$east_bank yMin] / double($dbu)}] \
+      [expr {[$east_bank xMin] / double($dbu) + $::env(HOP_REACH)}] [expr {[$east_bank yMax] / double($dbu)}]]
+    foreach layer $::env(HOP_LAYERS) {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(HOP_ADJUSTMENT)
+    }
+    puts [format "route: hops beside pin channel 0, (%.2f, %.2f) to (%.2f, %.2f) adjusted by %s on %s" {*}$region \
+      $::env(HOP_ADJUSTMENT) $::env(HOP_LAYERS)]
+  }
   pin_access
   # A route that keeps some overflow goes on to detailed routing, which clears
   # small overflow by itself and reports what is left, rather than stopping here.
