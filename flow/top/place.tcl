@@ -124,6 +124,86 @@ set crc_names [lmap inst $crc_cells {$inst getName}]
 odb::dbGroup_destroy $crc_group
 odb::dbRegion_destroy $crc_region
 
+# third pass: the egress beat FIFO and its read and write selects alone, inside the west row
+# end, with every other cell held where it is
+# The FIFO's entries stand at the west edge beside the output register and its pins, and
+# the arriving beats come along the strips. Left to the first pass, 113 of its 2,240 entry
+# registers sat in the south strip at x 100 to 200 um beside the arriving beats, with their
+# read gates: on run top_38's route sign-off's worst setup path ran from the read select at
+# the west end to such a gate at x 180 um and back to the output register at x 2 um, -159.8 ps
+# at SS. The pass takes the entries, their read select and valid flags, the output registers
+# and every gate of the egress between registers that feeds any of them.
+proc egress_fifo_cells {block} {
+  set cells {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_egress/(fifo|m_axis_)} $name] && [[$inst getMaster] isSequential]} {
+      dict set cells $name $inst
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set other [$driver getInst]
+        set name [$other getName]
+        set master [$other getMaster]
+        if {[dict exists $cells $name] || ![string match u_egress/* $name] || [$master isSequential] ||
+            [$master isBlock] || [$other getPlacementStatus] eq "FIRM"} continue
+        dict set cells $name $other
+        lappend queue $other
+      }
+    }
+  }
+  return [dict values $cells]
+}
+set fifo_cells [egress_fifo_cells $block]
+set bank_west [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]
+set fifo_box [list [[$block getCoreArea] xMin] \
+  [tcl::mathfunc::min {*}[lmap box $lane_boxes {expr {[$box yMin] > [lindex $crc_box 1] ? 1e12 : [$box yMax]}}]] \
+  [expr {$bank_west - round($::env(TOP_FIFO_CLEARANCE) * $dbu)}] \
+  [tcl::mathfunc::max {*}[lmap box $lane_boxes {expr {[$box yMax] < [lindex $crc_box 3] ? -1 : [$box yMin]}}]]]
+puts [format "place: %d egress FIFO cells for the west row end (%.1f, %.1f) to (%.1f, %.1f)" [llength $fifo_cells] \
+  {*}[lmap value $fifo_box {expr {$value / double($dbu)}}]]
+if {[llength $fifo_cells] < 1000} {
+  error "place: only [llength $fifo_cells] egress FIFO cells found"
+}
+set fifo_region [odb::dbRegion_create $block egress_fifo_west]
+odb::dbBox_create $fifo_region {*}$fifo_box
+$fifo_region setRegionType INCLUSIVE
+set fifo_group [odb::dbGroup_create $fifo_region egress_fifo_west]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+    $inst setPlacementStatus FIRM
+  }
+}
+set outside_before 0
+foreach inst $fifo_cells {
+  set box [$inst getBBox]
+  if {[$box xMax] > [lindex $fifo_box 2]} {
+    incr outside_before
+  }
+  $fifo_group addInst $inst
+  $inst setPlacementStatus PLACED
+}
+puts "place: global_placement of [llength $fifo_cells] egress FIFO cells, $outside_before of them east of the row end, with [llength $held] cells held"
+global_placement {*}$gpl_args
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set fifo_names [lmap inst $fifo_cells {$inst getName}]
+odb::dbGroup_destroy $fifo_group
+odb::dbRegion_destroy $fifo_region
+
 # give every tie load its own tie cell
 # One TIELO drives about a thousand constant inputs in the netlist, which
 # neither repair_design nor the router handles well.
@@ -172,6 +252,19 @@ foreach name $crc_names {
 puts "place: $crc_count CRC cells, $outside outside the east row end"
 if {$crc_count == 0 || $outside > 0.01 * $crc_count} {
   error "place: $outside of $crc_count CRC cells outside the east row end"
+}
+# the egress FIFO stands in the west row end after legalization
+set outside 0
+foreach name $fifo_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[[$inst getBBox] xMax] > [lindex $fifo_box 2] + round(1.0 * $dbu)} {
+    incr outside
+  }
+}
+puts "place: [llength $fifo_names] egress FIFO cells, $outside east of the west row end"
+if {$outside > 0.01 * [llength $fifo_names]} {
+  error "place: $outside of [llength $fifo_names] egress FIFO cells east of the west row end"
 }
 write_db $::env(TOP_BUILD)/3_place.odb
 
