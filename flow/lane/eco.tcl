@@ -30,121 +30,135 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# buffer every input port that reaches logic straight
-# Setup repair at placement removed some port buffers, and sign-off wants a
-# buffer between every port and its logic.
 remove_fillers
 global_route -start_incremental
-set port_buffers 0
-# With ECO_PORT_SKIP_REGISTERS = 1 (the top) a port whose loads are all buffers and registers
-# keeps no buffer: the top's port registers stand beside their pins, and sign-off's check
-# asks for a buffer only where a port meets other logic (80 such ports on run top_35's
-# route). The lane leaves it unset and buffers every port with any load but a buffer.
-set skip_registers [expr {[info exists ::env(ECO_PORT_SKIP_REGISTERS)] && $::env(ECO_PORT_SKIP_REGISTERS)}]
-# ECO_PORT_BUFFER_CELLS names the cells that count as a port's buffer: BUF* for the lane.
-# The top adds HB*, the delay buffers that hold repair puts at ports: on run top_38's route
-# 296 of the 357 ports that BUF* alone named fed one such cell, and sign-off's check named 80.
-set buffer_cells [expr {[info exists ::env(ECO_PORT_BUFFER_CELLS)] ? $::env(ECO_PORT_BUFFER_CELLS) : {BUF*}}]
-set ports [expr {$::env(ECO_PORT_BUFFER) eq "none" ? {} : [get_ports -filter "direction == input"]}]
-foreach port $ports {
-  set name [get_full_name $port]
-  if {$name eq "clk"} {
-    continue
-  }
-  set db_net [[$block findBTerm $name] getNet]
-  if {$db_net eq "NULL"} {
-    continue
-  }
-  set net [get_nets [$db_net getName]]
-  set bare 0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set ref_name [get_property $cell ref_name]
-    set is_buffer 0
-    foreach pattern $buffer_cells {
-      if {[string match $pattern $ref_name]} {
-        set is_buffer 1
-      }
-    }
-    if {$is_buffer} {
-      continue
-    }
-    if {$skip_registers && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-      continue
-    }
-    set bare 1
-  }
-  if {$bare} {
-    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_[incr port_buffers]
-  }
+set test_inputs [get_ports {scan_en test_mode}]
+
+# With ECO_STEPS = hold (the top's second ECO, at FF alone) only the hold repairs run; the
+# port buffers, the slew, capacitance and clock driver repairs and the setup repair are the
+# first ECO's, at SS.
+set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "all"}]
+if {$steps ni {all hold}} {
+  puts "eco: ECO_STEPS is all or hold, not $steps"
+  exit 1
 }
-# With ECO_PORT_OUTPUT_CELLS set (the top), an output port whose driver matches none of
-# its patterns gets a buffer too. On run top_38's route four outputs came straight from
-# NOR2 gates; the rest came from buffers or from inverters behind their registers.
-if {[info exists ::env(ECO_PORT_OUTPUT_CELLS)] && $::env(ECO_PORT_BUFFER) ne "none"} {
-  foreach port [get_ports -filter "direction == output"] {
-    set db_net [[$block findBTerm [get_full_name $port]] getNet]
+set all_steps [expr {$steps eq "all"}]
+if {$all_steps} {
+  # buffer every input port that reaches logic straight
+  # Setup repair at placement removed some port buffers, and sign-off wants a
+  # buffer between every port and its logic.
+  set port_buffers 0
+  # With ECO_PORT_SKIP_REGISTERS = 1 (the top) a port whose loads are all buffers and registers
+  # keeps no buffer: the top's port registers stand beside their pins, and sign-off's check
+  # asks for a buffer only where a port meets other logic (80 such ports on run top_35's
+  # route). The lane leaves it unset and buffers every port with any load but a buffer.
+  set skip_registers [expr {[info exists ::env(ECO_PORT_SKIP_REGISTERS)] && $::env(ECO_PORT_SKIP_REGISTERS)}]
+  # ECO_PORT_BUFFER_CELLS names the cells that count as a port's buffer: BUF* for the lane.
+  # The top adds HB*, the delay buffers that hold repair puts at ports: on run top_38's route
+  # 296 of the 357 ports that BUF* alone named fed one such cell, and sign-off's check named 80.
+  set buffer_cells [expr {[info exists ::env(ECO_PORT_BUFFER_CELLS)] ? $::env(ECO_PORT_BUFFER_CELLS) : {BUF*}}]
+  set ports [expr {$::env(ECO_PORT_BUFFER) eq "none" ? {} : [get_ports -filter "direction == input"]}]
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {$name eq "clk"} {
+      continue
+    }
+    set db_net [[$block findBTerm $name] getNet]
     if {$db_net eq "NULL"} {
       continue
     }
     set net [get_nets [$db_net getName]]
     set bare 0
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set ref_name [get_property [get_cells -of_objects $pin] ref_name]
-      set bare 1
-      foreach pattern $::env(ECO_PORT_OUTPUT_CELLS) {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set ref_name [get_property $cell ref_name]
+      set is_buffer 0
+      foreach pattern $buffer_cells {
         if {[string match $pattern $ref_name]} {
-          set bare 0
+          set is_buffer 1
         }
       }
+      if {$is_buffer} {
+        continue
+      }
+      if {$skip_registers && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+        continue
+      }
+      set bare 1
     }
     if {$bare} {
       insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_[incr port_buffers]
     }
   }
-}
-puts "eco: $port_buffers port buffers"
-
-# repair slew and capacitance with the test inputs free, so that the scan enable tree is repaired too
-set test_inputs [get_ports {scan_en test_mode}]
-unset_case_analysis $test_inputs
-repair_design
-set_case_analysis 0 $test_inputs
-
-# upsize the clock buffers whose register clock pins are slowest at SS, since the
-# clock-pin slew limit applies at TT and the slow corner ranks the same pins
-set upsized 0
-set sizes $::env(ECO_CLOCK_UPSIZE)
-set drivers {}
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-  set slew [get_property $pin slew_max]
-  if {$slew < $::env(ECO_CLOCK_SLEW)} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set cell [get_cells -of_objects $driver]
-    set name [get_full_name $cell]
-    if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
-      dict set drivers $name [list $cell $slew]
+  # With ECO_PORT_OUTPUT_CELLS set (the top), an output port whose driver matches none of
+  # its patterns gets a buffer too. On run top_38's route four outputs came straight from
+  # NOR2 gates; the rest came from buffers or from inverters behind their registers.
+  if {[info exists ::env(ECO_PORT_OUTPUT_CELLS)] && $::env(ECO_PORT_BUFFER) ne "none"} {
+    foreach port [get_ports -filter "direction == output"] {
+      set db_net [[$block findBTerm [get_full_name $port]] getNet]
+      if {$db_net eq "NULL"} {
+        continue
+      }
+      set net [get_nets [$db_net getName]]
+      set bare 0
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set ref_name [get_property [get_cells -of_objects $pin] ref_name]
+        set bare 1
+        foreach pattern $::env(ECO_PORT_OUTPUT_CELLS) {
+          if {[string match $pattern $ref_name]} {
+            set bare 0
+          }
+        }
+      }
+      if {$bare} {
+        insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_[incr port_buffers]
+      }
     }
   }
-}
-dict for {name entry} $drivers {
-  lassign $entry cell slew
-  set master [get_property $cell ref_name]
-  set index [lsearch -exact $sizes $master]
-  if {$index < 0 || $index == [llength $sizes] - 1} {
-    puts "eco: clock driver $name ($master) at $slew ps has no larger size in the list"
-    continue
+  puts "eco: $port_buffers port buffers"
+
+  # repair slew and capacitance with the test inputs free, so that the scan enable tree is repaired too
+  unset_case_analysis $test_inputs
+  repair_design
+  set_case_analysis 0 $test_inputs
+
+  # upsize the clock buffers whose register clock pins are slowest at SS, since the
+  # clock-pin slew limit applies at TT and the slow corner ranks the same pins
+  set upsized 0
+  set sizes $::env(ECO_CLOCK_UPSIZE)
+  set drivers {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew < $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+        dict set drivers $name [list $cell $slew]
+      }
+    }
   }
-  replace_cell $cell [lindex $sizes [expr {$index + 1}]]
-  incr upsized
-  puts "eco: clock driver $name $master to [lindex $sizes [expr {$index + 1}]], clock pin slew $slew ps at SS"
+  dict for {name entry} $drivers {
+    lassign $entry cell slew
+    set master [get_property $cell ref_name]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      puts "eco: clock driver $name ($master) at $slew ps has no larger size in the list"
+      continue
+    }
+    replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+    incr upsized
+    puts "eco: clock driver $name $master to [lindex $sizes [expr {$index + 1}]], clock pin slew $slew ps at SS"
+  }
+  puts "eco: $upsized clock drivers upsized"
 }
-puts "eco: $upsized clock drivers upsized"
 
 # repair setup, then hold in func and in shift, keeping the port buffers
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
+if {$all_steps} {
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]

@@ -406,22 +406,53 @@ $(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco.log
 	mv $@.tmp $@
 
-$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/top/route_clean.tcl flow/top/split_guides.tcl
-	rm -f $(TOP_BUILD)/8_eco_nets.txt
+# the detailed-routing rounds of an ECO whose databases are named $(1)_grt and $(1)_route
+define top_eco_rounds
+	rm -f $(TOP_BUILD)/$(1)_nets.txt
 	for round in $$(seq 1 $(TOP_ECO_ROUTE_ROUNDS)); do \
-	  IN_ODB=$(TOP_BUILD)/8_eco_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/8_eco_nets.txt ROUND=$$round \
-	    ROUND_LOG=$(TOP_BUILD)/logs/8_eco_route_$$round.drt.log REPORT=$(TOP_BUILD)/reports/8_eco_route.drc.rpt \
+	  IN_ODB=$(TOP_BUILD)/$(1)_grt.odb OUT_ODB=$@.tmp NETS_FILE=$(TOP_BUILD)/$(1)_nets.txt ROUND=$$round \
+	    ROUND_LOG=$(TOP_BUILD)/logs/$(1)_route_$$round.drt.log REPORT=$(TOP_BUILD)/reports/$(1)_route.drc.rpt \
 	    ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)" SPLIT_GUIDES=$(TOP_SPLIT_GUIDES) \
 	    THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/route_clean.tcl \
-	    > $(TOP_BUILD)/logs/8_eco_route_$$round.log 2>&1; status=$$?; \
-	  tail -n 5 $(TOP_BUILD)/logs/8_eco_route_$$round.log; \
+	    > $(TOP_BUILD)/logs/$(1)_route_$$round.log 2>&1; status=$$?; \
+	  tail -n 5 $(TOP_BUILD)/logs/$(1)_route_$$round.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 3 ]; then echo "eco: detailed routing round $$round failed"; exit 1; fi; \
 	done; test -f $@.tmp || { echo "eco: no clean round in $(TOP_ECO_ROUTE_ROUNDS)"; exit 1; }
-	mv $@.def $(TOP_BUILD)/8_eco_route.def
+	mv $@.def $(TOP_BUILD)/$(1)_route.def
+	mv $@.tmp $@
+endef
+
+$(TOP_BUILD)/8_eco_route.odb: $(TOP_BUILD)/8_eco_grt.odb flow/top/route_clean.tcl flow/top/split_guides.tcl
+	$(call top_eco_rounds,8_eco)
+
+# The second ECO repairs hold alone at FF, in a session with FF alone, on the first ECO's
+# route and sign-off's parasitics of it: the first ECO's session loads SS alone (above), and
+# on run top_38's route before any ECO hold missed by up to 9.8 ps at FF in shift on 36
+# endpoints and by 4.0 ps in func on 19, where SS met. Its session sees setup at FF only.
+TOP_ECO2_SPEF_DIR ?= build/signoff/rec_top_eco_spef/parasitics
+TOP_ECO2_HOLD_MARGIN := 5
+TOP_ECO2_SETTINGS = $(TOP_ECO2_HOLD_MARGIN) $(TOP_ECO_PADDING)
+
+$(TOP_ECO2_SPEF_DIR)/FF.spef: $(TOP_BUILD)/8_eco_route.odb
+	signoff run signoff/rec_top.toml --only parasitics -D final=8_eco_route --out $(patsubst %/,%,$(dir $(TOP_ECO2_SPEF_DIR)))
+	@test -f $@ || { echo "eco2: no parasitics in $(TOP_ECO2_SPEF_DIR)"; exit 1; }
+
+$(TOP_BUILD)/8_eco2.stamp: FORCE $(TOP_BUILD)/8_eco_route.odb $(TOP_ECO2_SPEF_DIR)/FF.spef
+	@$(STAMP) $@ $(TOP_BUILD)/8_eco_route.odb $(TOP_ECO2_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
+	  flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) $(LANE_LIB_FF) -- $(TOP_ECO2_SETTINGS)
+
+$(TOP_BUILD)/8_eco2_grt.odb: $(TOP_BUILD)/8_eco2.stamp | libs
+	IN_ODB=$(TOP_BUILD)/8_eco_route.odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO2_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS=FF \
+	  ECO_STEPS=hold ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) ECO_PADDING=$(TOP_ECO_PADDING) ECO_NEIGHBOUR_REACH=0 \
+	  THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
+	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco2.log
 	mv $@.tmp $@
 
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco_route.odb flow/common/vt_swap.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) | libs
+$(TOP_BUILD)/8_eco2_route.odb: $(TOP_BUILD)/8_eco2_grt.odb flow/top/route_clean.tcl flow/top/split_guides.tcl
+	$(call top_eco_rounds,8_eco2)
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco2_route.odb flow/common/vt_swap.tcl flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) | libs
 	IN_ODB=$< OUT_ODB=$@.tmp VT_MARGIN=$(TOP_VT_MARGIN) VT_REPAIR=1 VT_REPAIR_MARGIN=$(TOP_VT_REPAIR_MARGIN) \
 	  CORNERS_TCL=flow/top/corners.tcl CORNERS="SS FF" THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/vt_swap.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco_vt.log
