@@ -92,10 +92,14 @@ TOP_HOLD_MARGIN := 5
 # Hold repair may use the kit's delay cells, which the shared dont-use list bars; at FF one
 # gives several times a buffer's delay, so long hold fixes at the lane edges take fewer cells.
 TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-# Hold is repaired at FF, then at SS, each in a session with that corner alone. Top sign-off
-# run 03 read hold misses of 89.4 ps at SS in func (bank read data into the crossbar, the
-# ingress queue) and 80.7 ps in shift on run 31's route, where this stage repaired FF alone.
-TOP_HOLD_CORNERS := FF SS
+# Hold sessions, each corners:paths (flow/top/hold.tcl, HOLD_PATHS): clk's paths with SS and
+# FF loaded together, so that the repair keeps setup at SS, then lite_clk's paths at SS and
+# at FF, each corner alone. Up to run top_40 the stage repaired FF, then SS, each alone, and
+# on run 38's route 120 of the 522 endpoints that missed setup at SS had FF's hold buffers
+# on their worst path. Top sign-off run 03 read hold misses of 89.4 ps at SS in func (bank
+# read data into the crossbar, the ingress queue) and 80.7 ps in shift on run 31's route,
+# where this stage repaired FF alone.
+TOP_HOLD_SESSIONS := SS+FF:clk SS:lite FF:lite
 # Setup repair after the tree and at global route works on the worst fifth of the failing
 # endpoints, which keeps each stage's run time bounded while the placed design still misses.
 TOP_REPAIR_TNS := 20
@@ -104,7 +108,7 @@ TOP_MAX_ROUTING_LAYER := M7
 TOP_CLOCK_MIN_LAYER := M6
 TOP_CTS_SETTINGS = $(TOP_SRAM_CLOCK_LEAD) $(TOP_SRAM_GATE_CELL) $(TOP_SRAM_GATE_CLEARANCE) \
   $(TOP_SRAM_CLOCK_REPEATER) $(TOP_SRAM_CLOCK_REACH) $(TOP_HOLD_MARGIN) $(TOP_REPAIR_TNS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
-  $(TOP_CLOCK_MIN_LAYER) $(DONT_USE) $(TOP_HOLD_CELLS) $(TOP_HOLD_CORNERS)
+  $(TOP_CLOCK_MIN_LAYER) $(DONT_USE) $(TOP_HOLD_CELLS) $(TOP_HOLD_SESSIONS)
 
 # routing, pinned at 10 threads so that runs repeat
 TOP_ROUTE_THREADS := 10
@@ -252,9 +256,11 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 	  SRAM_CLOCK_REPEATER=$(TOP_SRAM_CLOCK_REPEATER) SRAM_CLOCK_REACH=$(TOP_SRAM_CLOCK_REACH) $(OPENROAD) flow/top/cts_repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_cts.log
 	mv $(TOP_BUILD)/6_2_setup.odb.tmp $(TOP_BUILD)/6_2_setup.odb
 	cp $(TOP_BUILD)/6_2_setup.odb $(TOP_BUILD)/6_3_hold.odb
-	for corner in $(TOP_HOLD_CORNERS); do \
-	  IN_ODB=$(TOP_BUILD)/6_3_hold.odb OUT_ODB=$(TOP_BUILD)/6_3_hold.odb.tmp CORNERS=$$corner HOLD_CELLS="$(TOP_HOLD_CELLS)" $(TOP_CORNER_ENV) \
-	    $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_3_hold_$$corner.log; \
+	for session in $(TOP_HOLD_SESSIONS); do \
+	  corners=$$(echo $${session%%:*} | tr + ' '); paths=$${session##*:}; \
+	  IN_ODB=$(TOP_BUILD)/6_3_hold.odb OUT_ODB=$(TOP_BUILD)/6_3_hold.odb.tmp CORNERS="$$corners" HOLD_PATHS=$$paths \
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" $(TOP_CORNER_ENV) \
+	    $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_3_hold_$$(echo $$session | tr +: __).log; \
 	  test -f $(TOP_BUILD)/6_3_hold.odb.tmp || exit 1; \
 	  mv $(TOP_BUILD)/6_3_hold.odb.tmp $(TOP_BUILD)/6_3_hold.odb; \
 	done
