@@ -485,8 +485,10 @@ if {[info exists ::env(VT_REPAIR)] && $::env(VT_REPAIR)} {
     say [format "repair: still missing: %s at %.1f ps" [get_full_name [get_property $path endpoint]] \
       [get_property $path slack]]
   }
+  # a driver that is no candidate (a lane, a bank, a clock cell) has no flavour of its own here
   foreach name [limit_drivers] {
-    say "repair: still over a slew or capacitance limit: net driven by $name ($::cell_flavour($name))"
+    set flavour [expr {[info exists ::cell_flavour($name)] ? $::cell_flavour($name) : "not swapped"}]
+    say "repair: still over a slew or capacitance limit: net driven by $name ($flavour)"
   }
 }
 
