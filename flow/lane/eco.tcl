@@ -1,5 +1,5 @@
 # Timing ECO on a routed database: the lane's by default, the top's with CORNERS_TCL
-# naming flow/top/corners.tcl and ECO_PORT_SKIP_REGISTERS set to 1
+# naming flow/top/corners.tcl
 
 set_thread_count $::env(THREADS)
 read_db $::env(IN_ODB)
@@ -48,10 +48,10 @@ if {$all_steps} {
   # Setup repair at placement removed some port buffers, and sign-off wants a
   # buffer between every port and its logic.
   set port_buffers 0
-  # With ECO_PORT_SKIP_REGISTERS = 1 (the top) a port whose loads are all buffers and registers
-  # keeps no buffer: the top's port registers stand beside their pins, and sign-off's check
-  # asks for a buffer only where a port meets other logic (80 such ports on run top_35's
-  # route). The lane leaves it unset and buffers every port with any load but a buffer.
+  # With ECO_PORT_SKIP_REGISTERS = 1 a port whose loads are all buffers and registers keeps no
+  # buffer. The top set it up to run top_38's ECO; sign-off's check then named 17 such ports
+  # (a synchronizer's input and the scan inputs), so both levels now leave it at 0, and
+  # every port with a load other than a buffer gets one.
   set skip_registers [expr {[info exists ::env(ECO_PORT_SKIP_REGISTERS)] && $::env(ECO_PORT_SKIP_REGISTERS)}]
   # ECO_PORT_BUFFER_CELLS names the cells that count as a port's buffer: BUF* for the lane.
   # The top adds HB*, the delay buffers that hold repair puts at ports: on run top_38's route
