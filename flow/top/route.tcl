@@ -141,7 +141,11 @@ if {$resume eq "0"} {
     repair_design
     report_corners "route: slew and capacitance repaired at global route"
   }
-  repair_timing -setup -skip_pin_swap -setup_margin 0 -repair_tns $::env(REPAIR_TNS)
+  # ROUTE_SETUP_MARGIN (ps) is what the repair aims above zero, for what the detailed route
+  # and the extraction take off: on run top_38 the global route's estimate after its repair
+  # read -21.1 ps at SS and sign-off's extraction of the detailed route -159.8 ps.
+  set route_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
+  repair_timing -setup -skip_pin_swap -setup_margin $route_margin -repair_tns $::env(REPAIR_TNS)
   if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
     hold_repair func
     unset_case_analysis [get_ports scan_en]
