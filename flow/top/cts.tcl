@@ -638,6 +638,12 @@ proc remove_delays {term count} {
 # station (two gate branch heads and the builder's first buffers of two ingress gate trees,
 # clkbuf_0_*), beside six more at the station; sign-off's drop on VSS peaked there, 2.13%
 # against 1.9%, where run 37's route without them passed.
+# The heap is read after a legalization, because a head placed in the middle of its fan-out
+# or a first buffer placed among its gates can stand over a bank until then: run top_40's
+# tree had two gate branch heads and two ingress gate trees' first buffers centred over pair
+# 2's west bank, and the legalizer put all four in one column of abutting rows at the pin
+# channel's west edge, 3.3 um from the station, after the spread.
+detailed_placement
 set station_heaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
