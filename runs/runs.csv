@@ -60,3 +60,5 @@ top_34,2026-12-27,rec_top,run 32's placement with the stations' taps and branch 
 top_36,2026-12-27,rec_top,the M5 straps at 4.17 um and the builder's spread leaves split (stopped in the global route's repair): skew 184.7 ps at SS at the tree stage and setup -191.0 ps after its hold repair at SS,-230.7,-37136.2,-134.7,n/a,n/a,n/a,n/a
 top_37,2026-12-27,rec_top,run 34's tree on the grid with the M5 straps at 4.17 um and the constraints read after the parasitics: detailed route 44725 15820 14418 5299 3544 2800 2296 2024 1688 1079 372 149 violations in 12 passes; sign-off before any ECO: drop 1.54% VDD and 1.65% VSS (met); port register skew 27.5 ps (met); func setup -189.9 ps at SS; hold -24.3 ps; clock pin slew 116.0 ps on 62 pins,-189.9,n/a,-24.3,0,149,n/a,n/a
 top_38,2026-12-27,rec_top,run 37's grid and placement with the builder's spread leaves split: detailed route 44505 16107 14050 5199 3528 2590 2076 1790 1535 736 281 86 violations in 12 passes (55 on M6 beside pin channel 0; 30 at the egress spot); sign-off before any ECO: clock checks met (slew 51.7 ps); func setup -159.8 ps at SS; hold -9.8 ps; drop 1.60% VDD and 2.13% VSS,-159.8,n/a,-9.8,0,86,n/a,n/a
+top_38_eco,2026-12-28,rec_top,the top's ECO on run 38's route (SS session; 1237 new or resized cells; 2820 nets routed again): one routing round of 21004 2965 2266 347 95 52 51 51 11 violations in 9 passes; sign-off on its route: func setup -828.8 ps at SS (438 endpoints); hold -6.3 ps; slew on 261 pins up to 1.193 ns; 17 ports without a buffer; drop 1.59% VDD and 2.11% VSS,-828.8,-44130.0,-6.3,n/a,11,n/a,n/a
+top_39,2026-12-28,rec_top,run 37's placement with the per-layer RC fit and the station spread to 6 um and half of M5 and M7 taken beside pin channel 0: global route setup -198.9 ps before its repair and -18.8 ps after at SS; detailed route stopped in pass 1 (44036 violations after pass 0),-18.8,-204.8,-108.7,0,n/a,n/a,n/a
