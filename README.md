@@ -9,18 +9,21 @@ by references into a 64 KB history that the far end mirrors. The top level
 crossbar, the ingress, the egress, the CRC-32 segment stamps and the AXI4-Lite
 registers. The design targets ASAP7 at 1.06 GHz (943 ps) at the SS corner.
 
-![routed top, run 38](runs/top_38_route.png)
+![routed top, run 40](runs/top_40_route.png)
 
-The picture is the top of run top_38 (cells only), the last top routed, with
-the half-row RTL and the trunk tree: the four lanes at the corners with
-their ports facing the bank row of eight history SRAMs across the middle,
-the ingress and egress in the west row end and the CRC in the east row end.
-Its route ends with 86 violations in two places (`runs/top_38.rst`); run
-top_37's, in `runs/top_37_route.png`, ended with 149, run top_35's, in `runs/top_35_route.png`, ended with 368 at pin channel 0's
-station, and run top_32's, in `runs/top_32_route.png`, with 113 in five
-places. Run top_31's route, the last one taken to GDS, is in `runs/top_31_route.png`,
-and run top_15's, with the whole-row interface, in `runs/top_route.png`. The
-routed half-row lane of run lane_14 is in `runs/lane_route.png`.
+The picture is the top of run top_40 (cells only), the last top routed in
+detail, with the half-row RTL and the trunk tree: the four lanes at the
+corners with their ports facing the bank row of eight history SRAMs across
+the middle, the ingress and the egress with its beat FIFO in the west row
+end and the CRC in the east row end. Its route ends with 35 violations,
+33 of them where the gap between the north lanes meets the north strip
+(`runs/top_40.rst`); run top_38's, in `runs/top_38_route.png`, ended with
+86, run top_37's, in `runs/top_37_route.png`, with 149, run top_35's, in
+`runs/top_35_route.png`, with 368 at pin channel 0's station, and run
+top_32's, in `runs/top_32_route.png`, with 113 in five places. Run top_31's
+route, the last one taken to GDS, is in `runs/top_31_route.png`, and run
+top_15's, with the whole-row interface, in `runs/top_route.png`. The routed
+half-row lane of run lane_14 is in `runs/lane_route.png`.
 
 ## Status
 
@@ -196,7 +199,61 @@ slew 51.7 ps at most, port register skew within 5%), and miss func setup by
 159.8 ps at SS, hold by at most 9.8 ps, electrical slew on 523 pins, the
 port buffers, and the drop on VSS: 2.13% at a first buffer of the ingress's
 gated tree beside a branch head at pin channel 2's station (1.60% on VDD).
-No ECO, GDS or full sign-off has run on runs 37 or 38.
+No GDS or full sign-off has run on runs 37 or 38.
+
+The top's ECO ran on run 38's route (`runs/top_38_eco.rst`, commit aa7be6d)
+and made it worse: sign-off on the ECO's route reads setup -828.8 ps at SS
+(438 endpoints) against -159.8 ps before, and slew up to 1.193 ns. Its
+`repair_design` put BUFx2 buffers on long nets, and its incremental global
+route took those nets a long way round the congested south strip (one
+BUFx2 drives 86.7 fF to loads within 90 um); its setup repair resized 945
+cells and inserted no buffer (RSZ-0075 on 113 drivers). Its estimate at
+the end (-60.7 ps) counted the rerouted nets' old parasitics. The ECO left
+11 routing violations (86 before), hold at -6.3 ps and 17 ports without a
+buffer, all fed registers, which the ECO now buffers too (commit 5609271).
+The repairs therefore have to be finished before the detailed route, on
+estimates that agree with sign-off, and the runs since change what comes
+before it:
+
+- The global route's estimates take each layer's resistance and
+  capacitance fitted to sign-off's extraction of run 38's route
+  (`flow/top/rc_fit.py`, `flow/top/rc.tcl`, commit 7b9e13e): M6
+  0.220 fF/um and M4 0.232 against the platform's 0.176 and 0.189.
+- The tree stage repairs clk's hold paths with SS and FF loaded together,
+  so that the repair keeps setup at SS, and `lite_clk`'s one corner a
+  session (commit eb2451b). On run 38's route 120 of the 522 endpoints that
+  missed setup at SS had the FF session's hold buffers on their worst path
+  and would have met without them.
+- A third global placement pass keeps the egress beat FIFO, its selects and
+  the output registers in the west row end (commit 1319a22); in run 38, 113
+  of its entries and their read gates sat in the south strip, on the worst
+  setup path.
+- The global route counts half of M5 and M7 as taken over the first 10 um
+  of pair 0's east bank, where the gather chain's hops step down into pin
+  channel 0 (commit 7b9e13e).
+- The station spread takes the builder's buffers too, within 6 um, and
+  reads its heaps after a legalization (commits 7b9e13e and be93222).
+- The global route's setup repair aims 50 ps above zero (commit 108201c).
+
+Run top_40 (`runs/top_40.rst`) has the first five: its detailed route
+ends with **35** violations after pass 11, none beside pin channel 0 (run
+38: 55) and 2 at the egress spot (run 38: 30); 33 lie where the gap between
+the north lanes meets the north strip. Sign-off's checks on it before any
+ECO pass every clock item and capacitance, and miss func setup by 185.2 ps
+at SS (377 endpoints, 13.96 ns in all, against run 38's 520 and 18.1 ns; TT
+and FF pass), hold by 25.5 ps at SS (bank read data into the crossbar),
+slew on 325 pins (523 in run 38), the port buffers (no ECO ran), and the
+drop on VSS (2.08% at the same stack of clock buffers). The egress read
+select no longer misses; the gather chain holds the worst paths: four AO221
+hops of about 150 ps each, and a 147 ps difference between the launch and
+capture clocks with sign-off's derates. The global route's estimate after
+its repair read -26.5 ps, so the gap to sign-off is as large as run 38's
+despite the fit. Run top_39 (`runs/top_39.rst`) had the fit, the spread and
+the hop adjustment without the FIFO pass and the new hold sessions, and was
+stopped in its detailed route;
+run top_41 (`runs/top_41.rst`) took run 40's tree through the global route
+with the 50 ps margin (-22.0 ps and -79.1 ps TNS after the repair, against
+-26.5 and -196.4 ps).
 
 Top sign-off run 03 (`signoff run signoff/rec_top.toml -D final=7_route`,
 at commit 2701a4b) is the first sign-off of a routed top with the half-row
@@ -242,14 +299,15 @@ run on a routed top with this grid.
 
 The last full sign-off run of the top is top sign-off run 03, on run 31's
 route before any ECO (the current RTL; `runs/signoff_top_03.rst`); the routes
-of runs top_32, top_37 and top_38 were read by sign-off's timing, clock,
-electrical, power and drop checks alone, run top_35's by the first three and
+of runs top_32, top_37, top_38 and top_40, and run 38's ECO route, were read
+by sign-off's timing, clock, electrical, power and drop checks alone, run top_35's by the first three and
 run top_34's by the last two (`signoff run --only`). Run 02 (SIGNOFF
 OPEN, run 15's route) judged the whole-row interface. Lane sign-off run 03 (SIGNOFF PASS) judged the
 whole-row lane.
 
-CI (`make -j4 ci`) passed from a clean clone at commit 3ff2ad6 in 23 min
-14 s, over the 20-minute aim, with a top sign-off run at 4 jobs and
+CI (`make -j4 ci`) passed from a clean clone at commit 5ceb8eb in 22 min
+9 s, beside run top_40's detailed route at 10 threads, and at commit 3ff2ad6
+in 23 min 14 s, both over the 20-minute aim, with a top sign-off run at 4 jobs and
 gate-level power runs beside it on the same machine; at 6bc2d31 it took
 24 min 17 s, at 5536abc 24 min 44 s, at 5f4d392 23 min 45 s and at c8ae98c
 21 min 40 s, all under load, and at 87042b3, on a quiet machine, 18 min 6 s.
@@ -277,17 +335,17 @@ come from databases with whole-row reads, which the next runs replace.
 | lane port-register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | 24.9 ps | lane sign-off run 04 (clock unchanged in run 05) | met |
 | lane SRAM clock lead at FF | >= 30 ps (the specification's lane SRAM rule) | 52.5 to 80.0 ps, and FF hold met on all 1,182 timed SRAM inputs | lane sign-off run 03 (old interface), `runs/lane_clock_reconcile.rst` | met |
 | top outline | die area <= 148,400 um2 (goal), channels at most 12 um | 417.0 x 350.5 um, 146,150 um2, 12 um | top_23 | met |
-| core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -99.8 ps with the CRC in the east row end (beat bus into the CRC); -23.3 ps in top_27 with the CRC in the north strip | top_32 (commit c3295f7); top_27 (commit a1d0c70) | missed at placement |
+| core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -99.3 ps with the egress FIFO in the west row end (top_40; the beat bus into the CRC); -99.8 ps with the CRC in the east row end; -23.3 ps in top_27 with the CRC in the north strip | top_40 (commit 1319a22); top_32 (commit c3295f7); top_27 (commit a1d0c70) | missed at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
-| top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | with the strips' M2 and M4 adjusted by a quarter in the global route: M6 over the banks up to 67.0%, 16 strip figures over 60%, all layers together up to 75.6% and M6 alone up to 92.9% (north strip at the row's middle); without: M6 over the banks up to 59.4%, 24 strip figures over, all layers up to 87.6% and M4 up to 95.9% | `flow/top/track_budget.py` on top_35's global route (commit 5b34bfe); top_33's global route | open |
-| top routing | clean on M1 to M7 | with 12 um pin channels: 86 violations after pass 11 with the split leaves, 55 on M6 beside pin channel 0 and 30 at the egress spot (top_38); 149 violations after pass 11 on the new grid, 63 of them on M6 beside pin channel 0, 43 in the north strip between the north lanes, 20 at pin channel 0's station and 20 at the egress spot (top_37); 113 with the CRC in the east row end, in five places, none in the north strip (top_32), 96 after five more passes; 368 with the strips' M2 and M4 adjusted in the global route, none in the strips but all at pin channel 0's station and on M6 beside it (top_35); 195 with the route's critical-net and resistance options (top_33), 177 with those and the stations spread (top_34); 199 after pass 11 with the split register branches and cut guides, none on the trunk, all in two clusters where the first pin channel meets the strips (top_31); 67 after pass 13 (top_27), 94 after pass 11 (top_28); the cleanup stage took top_31 to 1,791 after its fifth pass and is not used; with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_38 (commit 308bb61); top_37 (commit 0ac95da); top_32 (commit c3295f7); top_35 (commit 5b34bfe); top_33 (commit 0a3cb7f); top_34 (commit 8c677eb); top_31 (commit bacab73); top_27 (commit a1d0c70); top_28 (commit 051d7d9); top_26 (commit c8ae98c) | open, in `signoff/pending` |
+| top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | run 40's global route, without the strips' adjustment: 23 cut and layer figures over the aims, all layers together 19.7% in the south strip at the west row end (run 38: 40.9%) and 68.6% at the boundary of pairs 0 and 1 (run 38: 75.7%); with the strips' M2 and M4 adjusted by a quarter in the global route: M6 over the banks up to 67.0%, 16 strip figures over 60%, all layers together up to 75.6% and M6 alone up to 92.9% (north strip at the row's middle); without: M6 over the banks up to 59.4%, 24 strip figures over, all layers up to 87.6% and M4 up to 95.9% | `flow/top/track_budget.py` on top_40's and top_38's global routes; `flow/top/track_budget.py` on top_35's global route (commit 5b34bfe); top_33's global route | open |
+| top routing | clean on M1 to M7 | with 12 um pin channels: 35 violations after pass 11 with the egress FIFO in the west row end and half of M5 and M7 taken beside pin channel 0, 33 of them where the gap between the north lanes meets the north strip and none beside pin channel 0 (top_40); 86 after pass 11 with the split leaves, 55 on M6 beside pin channel 0 and 30 at the egress spot (top_38), 11 after the ECO's routing round (top_38_eco); 149 violations after pass 11 on the new grid, 63 of them on M6 beside pin channel 0, 43 in the north strip between the north lanes, 20 at pin channel 0's station and 20 at the egress spot (top_37); 113 with the CRC in the east row end, in five places, none in the north strip (top_32), 96 after five more passes; 368 with the strips' M2 and M4 adjusted in the global route, none in the strips but all at pin channel 0's station and on M6 beside it (top_35); 195 with the route's critical-net and resistance options (top_33), 177 with those and the stations spread (top_34); 199 after pass 11 with the split register branches and cut guides, none on the trunk, all in two clusters where the first pin channel meets the strips (top_31); 67 after pass 13 (top_27), 94 after pass 11 (top_28); the cleanup stage took top_31 to 1,791 after its fifth pass and is not used; with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_40 (commit eb2451b); top_38_eco (commit aa7be6d); top_38 (commit 308bb61); top_37 (commit 0ac95da); top_32 (commit c3295f7); top_35 (commit 5b34bfe); top_33 (commit 0a3cb7f); top_34 (commit 8c677eb); top_31 (commit bacab73); top_27 (commit a1d0c70); top_28 (commit 051d7d9); top_26 (commit c8ae98c) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps (run 15's placement); on run 27's placement at the tree stage clk 644.5 ps SS with 170.0 ps skew, 141.2 ps with the registers split by side of the row (105.2 ps at FF); routed figure only for the old tree (876.8 ps) | top_19; top_27; trials top_30 (commit 6ded845); top_15 | open, in `signoff/pending` |
-| port register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | within the limit at every corner on run 38's route; 27.5 ps at SS, 25.6 ps at TT, 25.1 ps at FF on clk; lite_clk 39.8 ps at SS against 94.3 ps; 84.0 ps on run 32's route | `signoff run --only` on top_38 and top_37; top_32 | met on the route before any ECO |
+| port register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | within the limit at every corner on run 40's route (43.0 ps at SS on clk) and on run 38's before and after its ECO; run 37's: 27.5 ps at SS, 25.6 ps at TT, 25.1 ps at FF on clk; lite_clk 39.8 ps at SS against 94.3 ps; 84.0 ps on run 32's route | `signoff run --only` on top_40, top_38 and top_37; top_32 | met on the route before any ECO |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
-| clock slew at every clock network pin, top (own check) | <= 60 ps at TT | sign-off: 51.7 ps at most on every register clock pin on run 38's route with the split leaves; tree stage with placement estimates (`make top-clock-slew`): 57.6 ps, none of 8,301 register clock pins over, with the builder's spread leaves split (commit ab87df1, on run 34's placement), against 159.5 ps and 78 over on run 34's tree; sign-off: 116.0 ps on 62 pins on run 37's route and 133.6 ps on run 35's (both run 34's tree, unsplit); 391.9 ps on 164 of 8,302 register clock pins (egress order registers) on run 32's route, 349.8 ps on 70 pins of the ingress on run 31's; own check 140.5 ps on 123 pins (trunk trial, run top_19) | `signoff run --only` on top_38; `flow/top/tree_slew.tcl` on a trial tree (`runs/checks_failing_inputs.rst`); `signoff run --only` on top_37, top_35 and top_32; top sign-off run 03; top_19 | sign-off's clock checks met on run 38's route before any ECO; the own check (`make impl-clock-top`) not run on it |
-| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | run 38's route before any ECO: func setup -159.8 ps at SS (520 endpoints), hold at most -9.8 ps (shift at FF); run 37's route before any ECO: func setup -189.9 ps at SS (558 endpoints), hold -12.5 ps at SS and -8.0 ps at FF in func, -24.3 ps at FF in shift; run 35's route before any ECO: func setup -169.5 ps at SS (453 endpoints, the gather chain into the crossbar), +54.8 ps at TT, +114.0 ps at FF; hold -8.1 ps at SS and -12.0 ps at FF in func, -15.9 ps at FF in shift; run 32's route before any ECO, routed from the plain global route: func setup -752.7 ps at SS (662 endpoints, the chain hops round the banks), hold -42.6 ps at SS and -73.3 ps at FF in both modes; run 31's route: func setup -247.3 ps at SS (483 endpoints), hold -89.4 ps at SS and -71.4 ps at FF, shift hold -80.7 ps at SS | `signoff run --only` on top_38 (commit 308bb61, `runs/top_38.rst`), top_37 (commit 0ac95da, `runs/top_37.rst`), top_35 (commit 5b34bfe, `runs/top_35.rst`) and top_32 (commit c3295f7, `runs/top_32.rst`); top sign-off run 03 (top_31, commit 2701a4b) | open, in `signoff/pending` |
+| clock slew at every clock network pin, top (own check) | <= 60 ps at TT | sign-off: 42.6 ps at most on every register clock pin on run 40's route, 51.7 ps on run 38's; tree stage with placement estimates (`make top-clock-slew`): 57.6 ps, none of 8,301 register clock pins over, with the builder's spread leaves split (commit ab87df1, on run 34's placement), against 159.5 ps and 78 over on run 34's tree; sign-off: 116.0 ps on 62 pins on run 37's route and 133.6 ps on run 35's (both run 34's tree, unsplit); 391.9 ps on 164 of 8,302 register clock pins (egress order registers) on run 32's route, 349.8 ps on 70 pins of the ingress on run 31's; own check 140.5 ps on 123 pins (trunk trial, run top_19) | `signoff run --only` on top_40 and top_38; `flow/top/tree_slew.tcl` on a trial tree (`runs/checks_failing_inputs.rst`); `signoff run --only` on top_37, top_35 and top_32; top sign-off run 03; top_19 | sign-off's clock checks met on run 38's route before any ECO; the own check (`make impl-clock-top`) not run on it |
+| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | run 40's route before any ECO: func setup -185.2 ps at SS (377 endpoints, the gather chain into the crossbar), +72.0 ps at TT, +129.6 ps at FF; hold -25.5 ps at SS (bank read data into the crossbar), -5.9 ps at FF in shift; run 38's route after its ECO: func setup -828.8 ps at SS (438 endpoints), hold -6.3 ps; run 38's route before any ECO: func setup -159.8 ps at SS (520 endpoints), hold at most -9.8 ps (shift at FF); run 37's route before any ECO: func setup -189.9 ps at SS (558 endpoints), hold -12.5 ps at SS and -8.0 ps at FF in func, -24.3 ps at FF in shift; run 35's route before any ECO: func setup -169.5 ps at SS (453 endpoints, the gather chain into the crossbar), +54.8 ps at TT, +114.0 ps at FF; hold -8.1 ps at SS and -12.0 ps at FF in func, -15.9 ps at FF in shift; run 32's route before any ECO, routed from the plain global route: func setup -752.7 ps at SS (662 endpoints, the chain hops round the banks), hold -42.6 ps at SS and -73.3 ps at FF in both modes; run 31's route: func setup -247.3 ps at SS (483 endpoints), hold -89.4 ps at SS and -71.4 ps at FF, shift hold -80.7 ps at SS | `signoff run --only` on top_40 (commit eb2451b, `runs/top_40.rst`) and on top_38's ECO (commit aa7be6d, `runs/top_38_eco.rst`); `signoff run --only` on top_38 (commit 308bb61, `runs/top_38.rst`), top_37 (commit 0ac95da, `runs/top_37.rst`), top_35 (commit 5b34bfe, `runs/top_35.rst`) and top_32 (commit c3295f7, `runs/top_32.rst`); top sign-off run 03 (top_31, commit 2701a4b) | open, in `signoff/pending` |
 | top DRC, LVS, routing (sign-off) | clean | DRC 18 markers in 4 rules (M4 and V4 spacing, M4 bends), LVS 33 shorts, routing 4 of 21 items, all in the route's two clusters | top sign-off run 03 (top_31) | open, in `signoff/pending` |
-| top static IR at full load | <= 1.9% (sign-off and own check) | sign-off 1.60% VDD and 2.13% VSS on run 38's route with the split leaves, at a heap of clock buffers at pin channel 2's station (64.45 mW); 1.54% VDD and 1.65% VSS at pin channel 2's station on run 37's route with the M5 straps at 4.17 um (64.01 mW); own check not run on it; grid probe with the M5 straps at 4.17 um (commit f8fa24e) laid on run 34's route: sign-off 1.51% VDD and 1.61% VSS at pin channel 2's station (63.89 mW), against 2.52% and 2.72% with the old offset; sign-off 2.28% VDD at a CRC repair buffer in pin channel 3 and 2.83% VSS at a branch head in pin channel 1 on run 32's route (64.15 mW); 2.46% VDD, 2.34% VSS at a gate branch beside lane 1's clock pin on run 31's route (7.28% on run 15's route and old grid); own check 1.75% and 1.66% on the placed top (run top_18) | `signoff run --only power,ir` on top_38 (`runs/top_38.rst`), top_37 (`runs/top_37.rst`), on the probe (`runs/top_34_grid.rst`) and on top_34 and top_32; top sign-off run 03; top_18 | open, in `signoff/pending`: met on run 37's route, missed on VSS on run 38's; the own check not run |
+| top static IR at full load | <= 1.9% (sign-off and own check) | sign-off 1.56% VDD and 2.08% VSS on run 40's route (64.35 mW) and 1.59% and 2.11% after run 38's ECO, at the same stack of four clock buffers at pin channel 2's station, which the spread now takes (commit be93222, not routed yet); sign-off 1.60% VDD and 2.13% VSS on run 38's route with the split leaves, at a heap of clock buffers at pin channel 2's station (64.45 mW); 1.54% VDD and 1.65% VSS at pin channel 2's station on run 37's route with the M5 straps at 4.17 um (64.01 mW); own check not run on it; grid probe with the M5 straps at 4.17 um (commit f8fa24e) laid on run 34's route: sign-off 1.51% VDD and 1.61% VSS at pin channel 2's station (63.89 mW), against 2.52% and 2.72% with the old offset; sign-off 2.28% VDD at a CRC repair buffer in pin channel 3 and 2.83% VSS at a branch head in pin channel 1 on run 32's route (64.15 mW); 2.46% VDD, 2.34% VSS at a gate branch beside lane 1's clock pin on run 31's route (7.28% on run 15's route and old grid); own check 1.75% and 1.66% on the placed top (run top_18) | `signoff run --only` on top_40 and top_38's ECO; `signoff run --only power,ir` on top_38 (`runs/top_38.rst`), top_37 (`runs/top_37.rst`), on the probe (`runs/top_34_grid.rst`) and on top_34 and top_32; top sign-off run 03; top_18 | open, in `signoff/pending`: met on run 37's route, missed on VSS on run 38's; the own check not run |
 | flat IR to every lane cell (own check) | <= 2.4% at full load (3% at 1.25 times) | 2.13% VDD, 2.15% VSS on the new grid | top_18 | met before routing |
 | lane static IR (own check, fed at the top's M7 landings) | <= 0.5% | 0.530% VDD, 0.500% VSS (3.338 and 3.151 mV against 3.150 mV) at 19.10 mW, with the workload run's activity and the SRAMs at 1.5 mW each; sign-off 0.484% at 23.58 mW, fed over all lane pins | `make build/impl/ir/rec_lane.txt` on lane_15 with top_27's grid (`runs/lane_ir_workload.rst`); lane sign-off run 06 | open, in `signoff/pending` |
 | idle and one-lane power | <= 15% and <= 40% of full-load standard-cell power | 14.5% and 37.7% (7.177 and 18.628 of 49.406 mW) on run 31's routed top with the trunk tree, before its ECO, from the netlists without wire capacitance; 18.6% and 41.4% on run 15's route with the old tree | `make power-final TOP_FINAL=7_route` on top_31 (commit 2701a4b); `make power-loads` on run 15 (`runs/power_ir_loads.rst`) | met before the ECO; the final database is not measured, in `signoff/pending` |
@@ -339,10 +397,26 @@ Known weaknesses:
   with the FF corner's cell delays (OpenSTA, the generated clock on the
   divider's gate): on run top_35's route such a session read hold -143.5 ps
   at SS and -196.4 ps at FF on clk to `lite_clk` crossings, against -8.1 ps
-  with SS alone, as sign-off reads it. The tree stage repairs hold one corner
-  a session, and the top's ECO now loads SS alone (commit 0ac95da), so FF
-  hold is not repaired after the route; the tree repair's setup, the route
-  stage and the threshold swap still run with both corners.
+  with SS alone, as sign-off reads it. The tree stage now repairs clk's hold
+  paths with both corners loaded and false paths on `lite_clk` in the
+  session, and `lite_clk`'s paths one corner a session (commit eb2451b): a
+  session with FF alone sees no setup at SS, and on run top_38's route 120 of
+  the 522 endpoints that missed setup at SS had that session's hold buffers
+  on their worst path. The top's ECO loads SS alone, and a second ECO at FF
+  alone (commit e57061f) is written but has not run. The tree repair's
+  setup, the route stage and the threshold swap still run with both corners.
+- The top's ECO on a routed database made setup worse on run top_38's route
+  (-159.8 to -828.8 ps at SS, `runs/top_38_eco.rst`): the nets that it routes
+  again take long ways round the congested strips, and its setup repair
+  inserted no buffer (RSZ-0075, "makeBufferedNet failed", on 113 drivers of
+  the critical nets). The estimate at its end (-60.7 ps) counted the
+  rerouted nets' old parasitics. `make signoff` still runs it.
+- The tree stage's flat skew at SS is 151 to 190 ps with placement
+  estimates (runs top_39 to top_42), against 100 ps; the latest registers
+  are the ingress's pipeline registers in the strips at the row's middle, at
+  the far end of a gate branch of lane pair 0/2's region (run 40's tree
+  report). Sign-off's 5% early and late derates on a clock of about 600 ps
+  add some 50 ps to every path between branches.
 - The port budgets count from the register that `at_mean_arrival` picks
   when the constraints are read; the top's stages read them before their
   parasitics until commit c117c42, which reads them again afterwards.
@@ -358,16 +432,25 @@ Known weaknesses:
 - The top's clock slew at TT fails the 60 ps limit on 123 pins in the trunk
   trial (run top_19), on long gate branches without the rule or a repeater.
 - With the split leaves, the drop on VSS is over the limit (2.13%, run
-  top_38) at pin channel 2's station, where a first buffer of the ingress's
-  gated tree stands one row from a branch head; the station spread moves
-  only taps and branch heads. The cause is read from the two cells' names
-  and places and is not yet shown by a run.
-- The gather chain's hops that come down from M6 beside pin channel 0 hold
-  most of the last routes' violations (55 of 86 in run top_38, 63 of 149 in
-  top_37); no flow change addresses them yet.
+  top_38; 2.11% after its ECO) at pin channel 2's station. Its cause: two
+  gate branch heads and two ingress gate trees' first buffers stand over
+  pair 2's west bank when the station spread reads its heaps, and the
+  legalizer then stacks all four at the channel's west edge. Commit be93222
+  reads the heaps after a legalization; run 42's tree spreads all eleven
+  large clock cells at that station 2.16 um apart, but no route has it yet.
+- The gap between the north lanes, where it meets the north strip (x 210
+  to 230 um), holds 33 of run top_40's 35 violations (M2 to M4); no flow
+  change addresses it yet. The hops that came down from M6 beside pin
+  channel 0 (55 of run 38's 86) left no violation there in run 40, with half
+  of M5 and M7 taken in the global route.
+- The global route's estimate after its repair reads 139 to 159 ps better
+  than sign-off's extraction of the detailed route (runs top_38 and top_40),
+  with and without the per-layer fit, and the route stage's repair aims at
+  that estimate.
 - The top's ECO can touch the trunk's nets: on run top_35's route its
   incremental global route dropped the trunk's rule on two of them
-  (GRT-0273, `runs/top_35_eco.rst`), and that route took 53 minutes.
+  (GRT-0273, `runs/top_35_eco.rst`), and that route took 53 minutes. On run
+  top_38's route the same stage took about 4 minutes and dropped no rule.
 - Splitting the builder's spread leaves (commit ab87df1) widened the tree
   stage's flat skew on run 34's placement from 162.9 to 184.7 ps at SS and
   from 108.0 to 123.7 ps at FF; the cause is not traced.
