@@ -151,6 +151,51 @@ egress credit loop (``credit_seq`` to ``next_beats``)  7, -94.1 ps         7, -1
 - The drop on VSS still peaks at the stack of four BUFx16f at pin channel
   2's station. Commit be93222 takes them into the spread (run 42).
 
+The global route's estimate against sign-off
+---------------------------------------------
+
+A separate session read run 40's globally routed database (``7_grt.odb``,
+the routed netlist), routed it globally again with the flow's layers but
+without the route stage's region adjustments and its trunk rule, estimated
+the parasitics from that route with ``flow/top/rc.tcl`` loaded, and then
+read sign-off's SPEF of the detailed route:
+
+.. code-block:: text
+
+   gap: global route estimate: SS setup -83.1 ps, tns -2630.1 ps
+   gap: sign-off SPEF:         SS setup -185.2 ps, tns -13949.0 ps
+
+On the path to ``u_xbar/hist_rsp_data[458]``:
+
+=====================================  ======================  ======================
+                                       global route estimate   sign-off's extraction
+=====================================  ======================  ======================
+launch clock at the register           639.0 ps                659.8 ps
+capture clock at the register          555.8 ps                513.5 ps
+hop pair 0 (``pair_data[970]``)        18.2 fF, 106.7 ps       33.7 fF, 152.4 ps
+hop pair 1                             20.2 fF, 91.3 ps        23.2 fF, 152.3 ps
+hop pair 2                             19.3 fF, 125.2 ps       25.0 fF, 151.5 ps
+hop pair 3 (into the crossbar)         16.1 fF, 110.9 ps       19.4 fF, 127.1 ps
+=====================================  ======================  ======================
+
+Two parts make up the gap on this path:
+
+- The clocks: the capture clock arrives 42.3 ps earlier in the extraction
+  and the launch 20.8 ps later, so the clock takes 63.1 ps of the gap.
+- The data: the four hops take 584 ps against 434 ps. The detailed route of
+  the first hop is 147.2 um long for an 80 um span (45.7 um on M5 and 40.8 um
+  on M3 and M4, 26 V4 cuts), and each hop's capacitance is 15 to 85% above
+  the estimate.
+
+The per-layer fit is per micron of the detailed route's wire. It cannot
+account for the detailed route's extra length and cuts against the global
+route.
+
+A session on the detailed route's database, routed globally again on top of
+its wires, gave no usable figure: the nets that had wires got no global
+route and were estimated at their pins' capacitance alone (setup +411 ps on
+the path).
+
 Not done
 --------
 
