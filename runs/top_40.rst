@@ -191,6 +191,26 @@ The per-layer fit is per micron of the detailed route's wire. It cannot
 account for the detailed route's extra length and cuts against the global
 route.
 
+Over the whole netlist the estimate agrees with the extraction on average.
+``flow/top/rc_scale.tcl`` wrote the global route's estimate of every signal
+net's wire capacitance (run 40's ``7_grt.odb``, routed globally again as
+above), and ``rc_fit.py scale`` compared it with sign-off's SPEF, net by net
+(``make top-rc-scale``):
+
+==========================================  ======  ==========  ======  ======
+nets of 5 fF or more                        count   sum ratio   median  90th
+==========================================  ======  ==========  ======  ======
+all signal nets                             9,939   1.004       1.024   1.216
+the gather chain's hops (``pair_data``)     1,974   1.079       1.120   1.266
+the crossbar (``u_xbar``)                   222     1.096       1.088   1.278
+the egress (``u_egress``)                   2,874   1.010       1.016   1.196
+==========================================  ======  ==========  ======  ======
+
+The worst path's first hop is at 1.67. The worst paths run through the
+tail of the distribution, so a scale on every layer would not close their
+gap, and none is applied. What is left is to repair with a margin (run 41)
+and to make the hops faster than the estimate needs.
+
 A session on the detailed route's database, routed globally again on top of
 its wires, gave no usable figure: the nets that had wires got no global
 route and were estimated at their pins' capacitance alone (setup +411 ps on

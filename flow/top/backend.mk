@@ -371,6 +371,20 @@ top-rc-fit: $(TOP_BUILD)/$(TOP_RC_ROUTE).odb $(TOP_ECO_SPEF_DIR)/SS.spef flow/to
 	  $(addprefix --cut ,$(TOP_RC_CUTS)) --source "$(TOP_RC_SOURCE)"
 
 
+# The global route's estimate of every signal net's wire capacitance with flow/top/rc.tcl,
+# and its ratio to sign-off's extraction of the detailed route of the same netlist
+# (`make top-rc-scale`, which writes a scaled copy of rc.tcl to the reports and leaves the
+# committed one alone). On run top_40 the ratio was 1.004 in sum over 9,939 nets of 5 fF or
+# more, 1.08 on the gather chain's hops (90th percentile 1.27), so no scale is applied.
+$(TOP_BUILD)/reports/rc_estimate.tsv: $(TOP_BUILD)/7_grt.odb flow/top/rc_scale.tcl flow/top/corners.tcl flow/top/rc.tcl | libs
+	@mkdir -p $(@D)
+	IN_ODB=$< OUT=$@ CORNERS=SS $(TOP_CORNER_ENV) $(OPENROAD) flow/top/rc_scale.tcl 2>&1 | tee $(TOP_BUILD)/logs/rc_scale.log
+	test -f $@
+
+.PHONY: top-rc-scale
+top-rc-scale: $(TOP_BUILD)/reports/rc_estimate.tsv $(TOP_ECO_SPEF_DIR)/SS.spef flow/top/rc_fit.py
+	$(PYTHON) flow/top/rc_fit.py scale flow/top/rc.tcl $< $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_BUILD)/reports/rc_scaled.tcl
+
 # The ECO reads the route's database. On run top_31 the cleanup took the route's 199
 # violations to 1,791, so it is no longer on the way to sign-off; TOP_ECO_INPUT=7_clean
 # makes the ECO read its database.
