@@ -446,7 +446,12 @@ Known weaknesses:
 - The global route's estimate after its repair reads 139 to 159 ps better
   than sign-off's extraction of the detailed route (runs top_38 and top_40),
   with and without the per-layer fit, and the route stage's repair aims at
-  that estimate.
+  that estimate. On run 40's netlist the estimate's wire capacitance agrees
+  with the extraction on average (1.004 in sum over 9,939 nets), but the
+  worst path's hops run up to 1.67 times their estimate (detours on M5, M4
+  and M3), and its clocks 63 ps further apart (`runs/top_40.rst`). The
+  repair's 50 ps margin (commit 108201c) has not been through a detailed
+  route yet.
 - The top's ECO can touch the trunk's nets: on run top_35's route its
   incremental global route dropped the trunk's rule on two of them
   (GRT-0273, `runs/top_35_eco.rst`), and that route took 53 minutes. On run
