@@ -64,4 +64,4 @@ top_38_eco,2026-12-28,rec_top,the top's ECO on run 38's route (SS session; 1237 
 top_39,2026-12-28,rec_top,run 37's placement with the per-layer RC fit and the station spread to 6 um and half of M5 and M7 taken beside pin channel 0: global route setup -198.9 ps before its repair and -18.8 ps after at SS; detailed route stopped in pass 1 (44036 violations after pass 0),-18.8,-204.8,-108.7,0,n/a,n/a,n/a
 top_41,2026-12-28,rec_top,run 40's tree with the global route's repair aiming 50 ps above zero (global route only): setup -168.1 ps before its repair and -22.0 ps after at SS (run 40: -26.5 ps),-22.0,-79.1,-114.0,0,n/a,n/a,n/a
 top_40,2026-12-28,rec_top,placed again with the egress FIFO in the west row end and routed with hold repaired for clk's paths with SS and FF loaded and run 39's changes: detailed route 43423 14447 12548 3253 1869 1191 697 506 386 218 45 35 violations in 12 passes (33 in the north strip where the gap between the north lanes meets it; none beside pin channel 0); sign-off before any ECO: func setup -185.2 ps at SS (377 endpoints; the gather chain); hold -25.5 ps; slew on 325 pins; drop 1.56% VDD and 2.08% VSS; clock checks met,-185.2,-13960.0,-25.5,0,35,n/a,n/a
-top_42,2026-12-28,rec_top,run 40's placement with the station spread read after a legalization and the global route's repair aiming 50 ps above zero: global route setup -132.9 ps before its repair and -17.5 ps after at SS (tns -37.8 ps); detailed route in progress at the record,-17.5,-37.8,-117.8,0,n/a,n/a,n/a
+top_42,2026-12-28,rec_top,run 40's placement with the station spread read after a legalization and the global route's repair aiming 50 ps above zero: global route setup -17.5 ps at SS after its repair; detailed route 42222 13708 11794 3097 1731 1079 822 674 479 198 154 60 violations in 12 passes (all where the gap between the north lanes meets the north strip); sign-off before any ECO: drop 1.52% VDD and 1.58% VSS (met); func setup -176.1 ps at SS (278 endpoints); hold -28.8 ps; port register skew 59.4 ps on one register,-176.1,-13730.0,-28.8,0,60,n/a,n/a

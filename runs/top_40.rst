@@ -216,7 +216,28 @@ its wires, gave no usable figure: the nets that had wires got no global
 route and were estimated at their pins' capacitance alone (setup +411 ps on
 the path).
 
+Sign-off's layout checks on the route
+-------------------------------------
+
+GDS from the route's DEF with the lanes' GDS merged in (``make
+TOP_FINAL=7_route build/rec_top/rec_top.gds``), then ``signoff run
+signoff/rec_top.toml --only routing,antenna,drc,lvs,grid,macros,placement -D
+final=7_route --out build/signoff/rec_top_layout``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items
+   PASS  grid         7 of 7 items
+   PASS  macros       11 of 11 items
+   OPEN  lvs          6 of 7 items: 7 shorts, all at x 215 to 222 um, y 222 to 226 um (the north cluster)
+   OPEN  routing      4 of 14 items: the route's 35 violations
+   OPEN  drc          3 of 4 items: M4.AUX.3 ("M4 may not bend"), 12 markers at (215.8, 223.8 to 225.5);
+                      the deck ran on 303 of the die's 1512 windows
+   N/A   antenna      the kit has no antenna rules
+
+Every layout miss is in the north cluster.
+
 Not done
 --------
 
-No ECO, GDS or full sign-off has run on this route.
+No ECO or full sign-off has run on this route.
