@@ -318,13 +318,14 @@ run top_34's by the last two (`signoff run --only`). Run 02 (SIGNOFF
 OPEN, run 15's route) judged the whole-row interface. Lane sign-off run 03 (SIGNOFF PASS) judged the
 whole-row lane.
 
-CI (`make -j4 ci`) passed from a clean clone at commit 5ceb8eb in 22 min
-9 s, beside run top_40's detailed route at 10 threads, and at commit 3ff2ad6
-in 23 min 14 s, both over the 20-minute aim, with a top sign-off run at 4 jobs and
+CI (`make -j4 ci`) passed from a clean clone at commit f50795b in 18 min
+35 s on a quiet machine, within the 20-minute aim; at commit 5ceb8eb it took
+22 min 9 s beside run top_40's detailed route at 10 threads, and at commit
+3ff2ad6 23 min 14 s, with a top sign-off run at 4 jobs and
 gate-level power runs beside it on the same machine; at 6bc2d31 it took
 24 min 17 s, at 5536abc 24 min 44 s, at 5f4d392 23 min 45 s and at c8ae98c
 21 min 40 s, all under load, and at 87042b3, on a quiet machine, 18 min 6 s.
-It has not been timed on a quiet machine since. At 7fba30d it failed its floorplan check, which held the smaller
+At 7fba30d it failed its floorplan check, which held the smaller
 half-row lane to 54% utilization in the frozen outline; the check now asks
 for at most the planned utilization there.
 
