@@ -246,6 +246,28 @@ for strip in (south_strip, north_strip):
           f"to ({mouth_x[1]:.1f}, {strip[1]:.1f})")
 
 
+# Keep-out at the mouth of the gap between the north lanes
+# Where the gap between lanes 2 and 3 meets the north strip, the global placer gathered the
+# ingress's row choice (candidate_row, start_row, free_rows_seen, head_row and their gates,
+# which talk to all four lanes) at the middle of the die: 578 ingress cells and about 150 of
+# the repair's long-wire buffers stood in the window x 208 to 232 um of the strip on run
+# top_40's placement, and every detailed-route violation of run top_42 (60) and 33 of run
+# top_40's 35 lay there, with run 40's 7 LVS shorts and 12 DRC markers. No cell is placed in
+# the strip from GAP_MOUTH_MARGIN um west of the gap to as far east of it, in the same way as
+# at pin channel 0's mouths: a soft blockage during global placement, and the box counted as
+# taken for the guided cells below.
+GAP_MOUTH_MARGIN = 8.0
+gap_x = (lanes[2].getBBox().xMax() / dbu - GAP_MOUTH_MARGIN, lanes[3].getBBox().xMin() / dbu + GAP_MOUTH_MARGIN)
+blockage = odb.dbBlockage_create(block, int(round(gap_x[0] * dbu)), int(round(north_strip[0] * dbu)),
+                                 int(round(gap_x[1] * dbu)), int(round(north_strip[1] * dbu)))
+blockage.setSoft()
+for row in rows:
+    if row["y"] + row_h > north_strip[0] + 1e-6 and row["y"] < north_strip[1] - 1e-6:
+        row["taken"].append(gap_x)
+print(f"regions: keep-out at the north lanes' gap ({gap_x[0]:.1f}, {north_strip[0]:.1f}) "
+      f"to ({gap_x[1]:.1f}, {north_strip[1]:.1f})")
+
+
 # lane data pins by lane and bit
 def lane_pin(lane, name):
     iterm = lanes[lane].findITerm(name)

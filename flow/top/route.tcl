@@ -136,9 +136,15 @@ if {$resume eq "0"} {
   # ECO, for the reason given in the tree repair stage.
   set test_inputs [get_ports {scan_en test_mode}]
   # With ROUTE_REPAIR_DESIGN = 1 slew and capacitance are repaired first, on the
-  # global route's wires, for long nets that the detours lengthened.
+  # global route's wires, for long nets that the detours lengthened, aiming ROUTE_SLEW_MARGIN
+  # percent under the limits. Without it no stage after the tree repaired slew: sign-off read
+  # 299 pins over the 320 ps limit at SS on run top_42's route (up to 491.7 ps, most of them on
+  # the egress's merge wires and the gather chain's last hops), and the global route's
+  # estimate agrees with the extraction's wire capacitance within 1% over all signal nets
+  # (run top_40, flow/top/rc_scale.tcl).
   if {[info exists ::env(ROUTE_REPAIR_DESIGN)] && $::env(ROUTE_REPAIR_DESIGN)} {
-    repair_design
+    set slew_margin [expr {[info exists ::env(ROUTE_SLEW_MARGIN)] ? $::env(ROUTE_SLEW_MARGIN) : 0}]
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     report_corners "route: slew and capacitance repaired at global route"
   }
   # ROUTE_SETUP_MARGIN (ps) is what the repair aims above zero, for what the detailed route
