@@ -118,9 +118,14 @@ if {$all_steps} {
   puts "eco: $port_buffers port buffers"
 
   # repair slew and capacitance with the test inputs free, so that the scan enable tree is repaired too
-  unset_case_analysis $test_inputs
-  repair_design
-  set_case_analysis 0 $test_inputs
+  # With ECO_REPAIR_DESIGN = 0 (the top) this is left to the global route's repair: on run
+  # top_38's route the buffers that it put on long nets were routed again round the congested
+  # south strip, and sign-off's setup at SS went from -159.8 to -828.8 ps.
+  if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    unset_case_analysis $test_inputs
+    repair_design
+    set_case_analysis 0 $test_inputs
+  }
 
   # upsize the clock buffers whose register clock pins are slowest at SS, since the
   # clock-pin slew limit applies at TT and the slow corner ranks the same pins
@@ -156,8 +161,11 @@ if {$all_steps} {
 }
 
 # repair setup, then hold in func and in shift, keeping the port buffers
+# ECO_SETUP_OPTIONS adds options to the setup repair: the top's sizes cells only
+# (-skip_buffering -skip_gate_cloning), so that no new net is routed through the strips.
 if {$all_steps} {
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
+  set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_case_analysis [get_ports scan_en]

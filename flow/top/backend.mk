@@ -414,6 +414,10 @@ TOP_ECO_PORT_OUTPUT_CELLS := BUF* HB* INV*
 # -143.5 ps at SS and -196.4 ps at FF on clk to lite_clk crossings (u_regs/steer_table to
 # u_regs/steer), against -8.1 ps at SS in a session with SS alone, as sign-off reads it.
 TOP_ECO_CORNERS := SS
+# The top's ECO leaves slew and capacitance to the global route's repair and sizes cells for
+# setup without new buffers (flow/lane/eco.tcl gives run top_38's reason).
+TOP_ECO_REPAIR_DESIGN := 0
+TOP_ECO_SETUP_OPTIONS := -skip_buffering -skip_gate_cloning
 TOP_ECO_ROUTE_ROUNDS := 8
 # The lane's ECO rounds allow 64 passes; the top's stop after nine, for the reason given
 # at the cleanup.
@@ -421,7 +425,8 @@ TOP_ECO_ROUTE_ITERATIONS := 8
 TOP_VT_MARGIN := 20
 TOP_VT_REPAIR_MARGIN := 5
 TOP_ECO_SETTINGS = $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) "$(TOP_ECO_CLOCK_UPSIZE)" \
-  $(TOP_ECO_PADDING) "$(TOP_FILL_CELLS)" $(TOP_ECO_PORT_BUFFER) "$(TOP_ECO_CORNERS)" "$(TOP_ECO_PORT_BUFFER_CELLS)" "$(TOP_ECO_PORT_OUTPUT_CELLS)" $(TOP_ECO_PORT_SKIP_REGISTERS)
+  $(TOP_ECO_PADDING) "$(TOP_FILL_CELLS)" $(TOP_ECO_PORT_BUFFER) "$(TOP_ECO_CORNERS)" "$(TOP_ECO_PORT_BUFFER_CELLS)" "$(TOP_ECO_PORT_OUTPUT_CELLS)" $(TOP_ECO_PORT_SKIP_REGISTERS) \
+  $(TOP_ECO_REPAIR_DESIGN) "$(TOP_ECO_SETUP_OPTIONS)"
 
 $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef &: $(TOP_BUILD)/$(TOP_ECO_INPUT).odb
 	signoff run signoff/rec_top.toml --only parasitics -D final=$(TOP_ECO_INPUT) --out $(patsubst %/,%,$(dir $(TOP_ECO_SPEF_DIR)))
@@ -434,8 +439,8 @@ $(TOP_BUILD)/8_eco.stamp: FORCE $(TOP_BUILD)/$(TOP_ECO_INPUT).odb $(TOP_ECO_SPEF
 $(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
 	IN_ODB=$(TOP_BUILD)/$(TOP_ECO_INPUT).odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS="$(TOP_ECO_CORNERS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) ECO_PORT_SKIP_REGISTERS=$(TOP_ECO_PORT_SKIP_REGISTERS) ECO_PORT_BUFFER_CELLS="$(TOP_ECO_PORT_BUFFER_CELLS)" \
-	  ECO_PORT_OUTPUT_CELLS="$(TOP_ECO_PORT_OUTPUT_CELLS)" \
-	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_UPSIZE="$(TOP_ECO_CLOCK_UPSIZE)" ECO_PADDING=$(TOP_ECO_PADDING) \
+	  ECO_PORT_OUTPUT_CELLS="$(TOP_ECO_PORT_OUTPUT_CELLS)" ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) \
+	  ECO_SETUP_OPTIONS="$(TOP_ECO_SETUP_OPTIONS)" ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_UPSIZE="$(TOP_ECO_CLOCK_UPSIZE)" ECO_PADDING=$(TOP_ECO_PADDING) \
 	  ECO_NEIGHBOUR_REACH=0 THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco.log
 	mv $@.tmp $@
