@@ -252,12 +252,14 @@ for strip in (south_strip, north_strip):
 # which talk to all four lanes) at the middle of the die: 578 ingress cells and about 150 of
 # the repair's long-wire buffers stood in the window x 208 to 232 um of the strip on run
 # top_40's placement, and every detailed-route violation of run top_42 (60) and 33 of run
-# top_40's 35 lay there, with run 40's 7 LVS shorts and 12 DRC markers. No cell is placed in
-# the strip from GAP_MOUTH_MARGIN um west of the gap to as far east of it, in the same way as
-# at pin channel 0's mouths: a soft blockage during global placement, and the box counted as
-# taken for the guided cells below.
-GAP_MOUTH_MARGIN = 8.0
-gap_x = (lanes[2].getBBox().xMax() / dbu - GAP_MOUTH_MARGIN, lanes[3].getBBox().xMin() / dbu + GAP_MOUTH_MARGIN)
+# top_40's 35 lay there, with run 40's 7 LVS shorts and 12 DRC markers. The gap spans x 202.5
+# to 214.5 um and the cluster lay east of its middle, under lane 3's first pins. No cell is
+# placed in the strip from GAP_MOUTH_WEST um west of the gap to GAP_MOUTH_EAST um east of it,
+# in the same way as at pin channel 0's mouths: a soft blockage during global placement, and
+# the box counted as taken for the guided cells below.
+GAP_MOUTH_WEST = 6.0
+GAP_MOUTH_EAST = 20.0
+gap_x = (lanes[2].getBBox().xMax() / dbu - GAP_MOUTH_WEST, lanes[3].getBBox().xMin() / dbu + GAP_MOUTH_EAST)
 blockage = odb.dbBlockage_create(block, int(round(gap_x[0] * dbu)), int(round(north_strip[0] * dbu)),
                                  int(round(gap_x[1] * dbu)), int(round(north_strip[1] * dbu)))
 blockage.setSoft()
