@@ -27,7 +27,18 @@ half-row lane of run lane_14 is in `runs/lane_route.png`.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is not declared: the top does
+The design is **not signed off**.
+
+Latest top runs (`runs/top_44.rst`, `runs/top_42_eco.rst`, `runs/top_42_own.rst`): on
+run 40's placement, the tree estimated with the trunk at the layers' resistance and
+the slew repair at the global route (commit cd4e13b) took sign-off's setup at SS from
+-176.1 to -135.7 ps and its slew misses from 299 to 52 pins (run top_44, 74 route
+violations, 71 at the north lanes' gap). The keep-out at that gap (commit 8603c07, now
+in the flow) moved the cluster to pin channel 1's station (run top_43, 120 violations,
+setup -114.1 ps on its own placement). The reworked ECO (sizing alone, commit c70291c)
+left the trunk open on run 42's route, so it has no sign-off figure yet. Open on the
+top: routing, setup and hold, slew, port buffers, one port register's skew, the own
+clock check (clk 735.0 ps at SS, skew 205.4 ps on run 42). Release 1.0 is not declared: the top does
 not route clean, so neither level can be taken through `make signoff` to
 SIGNOFF PASS from a clean checkout yet.
 
