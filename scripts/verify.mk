@@ -53,16 +53,42 @@ scan-flush-top: $(VERIFY)/top/rec_top.v $(VERIFY)/lane/rec_lane.v $(VERIFY)/top/
 	  2>&1 | tee $(VERIFY)/scan_rec_top.log
 
 # four-state reset simulation
-.PHONY: fourstate-lane fourstate-top
+.PHONY: fourstate-lane fourstate-top $(foreach case,$(FOURSTATE_TOP_CASES),fourstate-top-$(case) fourstate-rtl-$(case))
 fourstate-lane: $(VERIFY)/lane/rec_lane.v $(VERIFY)/lane/cells.v
 	$(PYTHON) scripts/fourstate.py --top rec_lane --netlist $< --cells $(VERIFY)/lane/cells.v \
 	  $(addprefix --model ,$(VERIFY_MODELS)) --ports scripts/fourstate_ports.tsv --reset rst_n \
 	  --build $(VERIFY)/fourstate_rec_lane 2>&1 | tee $(VERIFY)/fourstate_rec_lane.log
 
-fourstate-top: $(VERIFY)/top/rec_top.v $(VERIFY)/lane/rec_lane.v $(VERIFY)/top/cells.v
+# The top runs once with both resets and once with rst_n alone and s_axil_aresetn high
+# throughout, since the specification makes rst_n alone a full reset.
+FOURSTATE_TOP_RESETS_both := --reset rst_n --reset s_axil_aresetn
+FOURSTATE_TOP_RESETS_core := --reset rst_n --hold s_axil_aresetn=1
+FOURSTATE_TOP_CASES := both core
+
+fourstate-top: $(foreach case,$(FOURSTATE_TOP_CASES),fourstate-top-$(case))
+
+fourstate-top-%: $(VERIFY)/top/rec_top.v $(VERIFY)/lane/rec_lane.v $(VERIFY)/top/cells.v
 	$(PYTHON) scripts/fourstate.py --top rec_top --netlist $(VERIFY)/top/rec_top.v --netlist $(VERIFY)/lane/rec_lane.v \
 	  --cells $(VERIFY)/top/cells.v $(addprefix --model ,$(VERIFY_MODELS)) --ports scripts/fourstate_ports.tsv \
-	  --reset rst_n --reset s_axil_aresetn --build $(VERIFY)/fourstate_rec_top 2>&1 | tee $(VERIFY)/fourstate_rec_top.log
+	  $(FOURSTATE_TOP_RESETS_$*) --build $(VERIFY)/fourstate_rec_top_$* 2>&1 | tee $(VERIFY)/fourstate_rec_top_$*.log
+
+# the same runs on the top's RTL, lanes included, elaborated by scripts/fourstate_rtl.tcl
+FOURSTATE_RTL_FILES := $(RTL_COMMON) $(filter-out $(RTL_COMMON),$(sort $(wildcard rtl/*.sv)))
+FOURSTATE_RTL_CELLS := tb/cells/ICGx2_ASAP7_75t_R.sv
+
+.PHONY: fourstate-rtl
+fourstate-rtl: $(foreach case,$(FOURSTATE_TOP_CASES),fourstate-rtl-$(case))
+
+$(VERIFY)/rtl/rec_top.v: $(FOURSTATE_RTL_FILES) scripts/fourstate_rtl.tcl | $(SS_LIBS)
+	@mkdir -p $(@D)
+	RTL_TOP=rec_top RTL_FILES="$(FOURSTATE_RTL_FILES)" SS_LIBS="$(SS_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
+	  SRAM_NAMES="$(SRAM_NAMES)" RTL_OUT=$@.tmp $(YOSYS) -q -l $(@D)/elaborate.log -c scripts/fourstate_rtl.tcl
+	mv $@.tmp $@
+
+fourstate-rtl-%: $(VERIFY)/rtl/rec_top.v
+	$(PYTHON) scripts/fourstate.py --top rec_top --netlist $< --cells $(FOURSTATE_RTL_CELLS) \
+	  $(addprefix --model ,$(VERIFY_MODELS)) --ports scripts/fourstate_ports.tsv \
+	  $(FOURSTATE_TOP_RESETS_$*) --build $(VERIFY)/fourstate_rtl_$* 2>&1 | tee $(VERIFY)/fourstate_rtl_$*.log
 
 # line and branch coverage of the RTL
 COVERAGE_MIN_LINE ?= 90
