@@ -66,13 +66,16 @@ module rec_clocks
   // A reset is taken only at an edge where lite_clk also rises, so the
   // AXI4-Lite outputs that it forces low change on lite_clk's timing. With
   // the divider stopped or unknown, it is taken after three cycles instead.
+  // A core reset holds lite_reset itself, so the synchronized s_axil_aresetn
+  // is taken at every edge of it: rst_n alone then sets axil_reset from
+  // any start value.
   always_ff @(posedge clk) begin
     core_wait <= {core_wait[1:0], ~core_sync_n};
     axil_wait <= {axil_wait[1:0], ~axil_sync_n};
   end
 
   assign core_take    = divide | core_reset | core_wait[2];
-  assign axil_take    = divide | axil_reset | axil_wait[2];
+  assign axil_take    = divide | core_reset | axil_reset | axil_wait[2];
   assign core_reset_d = core_take ? ~core_sync_n : core_reset;
   assign axil_reset_d = axil_take ? ~axil_sync_n : axil_reset;
 
