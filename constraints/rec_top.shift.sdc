@@ -9,8 +9,11 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode
-# Hold test_mode and scan_en high, so that every scan flop takes its scan input.
-set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high, so that every scan flop takes its scan input. test_mode is
+# high in this mode too, but it stays free here: OpenSTA passes no clock edge
+# through a clock gate whose SE pin is held at 1 by case analysis, so holding
+# it would leave every flop behind a gate, each lane flop among them, untimed.
+# A free test_mode times the clock through every gate, as it opens them all.
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
