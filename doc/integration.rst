@@ -245,9 +245,11 @@ After ``rst_n`` rises:
 1. The core domain leaves reset three ``clk`` cycles later and the lanes
    one cycle after that. The divider restarts in the first cycle out of
    reset.
-2. The AXI4-Lite reset ends with the fourth ``lite_clk`` edge after the
-   divider restarts, about 11 ``clk`` cycles after the later of the two
-   reset pins rises, and the interface accepts accesses from then on.
+2. The AXI4-Lite reset ends at the fourth ``lite_clk`` edge after the later
+   of the divider's restart and the registered release of
+   ``s_axil_aresetn``, which is the 10th or 11th ``clk`` edge after the later
+   of the two pins rises, and the 11th when ``rst_n`` rises last or both rise
+   together. The interface accepts accesses from then on.
 3. Each lane clears its index banks in 256 cycles. The ingress waits 272
    cycles and then until every lane reports idle, and only then raises
    ``s_axis_tready`` and sets ``STATUS.ready``, about 280 cycles after the

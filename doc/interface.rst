@@ -54,13 +54,13 @@ A transfer takes place at a rising edge of ``clk`` with ``s_axis_tvalid`` and
 not depend on ``s_axis_tvalid`` in the same cycle.
 
 ``s_axis_tready`` is low from the synchronized core reset until the index
-clear after it has ended. It is also low while a packet's first beat waits
-for admission, which happens when its lane has fewer than 64 staging
-credits, when the lead rule does not hold, or when 32 packets are already
-between admission and the egress. The ingress still takes the two beats
-after the waiting first beat, so a low ``s_axis_tready`` meets only the first
-four beats of a packet. Once the first beat is admitted, the rest of the
-packet is taken at one beat a cycle.
+clear after it has ended. It is also low while a packet's first beat waits for
+admission, which happens when its lane has fewer than 64 staging credits, when
+the lead rule does not hold, or when 32 packets have been admitted and have
+not yet moved their last beat into the ``m_axis`` output register. The ingress
+still takes the two beats after the waiting first beat, so a low
+``s_axis_tready`` meets only the first four beats of a packet. Once the first
+beat is admitted, the rest of the packet is taken at one beat a cycle.
 
 Packets of 1 to 2,040 bytes are encoded. A packet whose 64th beat has no
 ``tlast``, or has ``tlast`` with more than 24 valid bytes, is dropped: every
@@ -166,7 +166,8 @@ offset    name      access  reset       cleared by    fields
                                                       read zero
 0x008     STEER     RW      0xE4E4E4E4  either reset  [2h+1:2h] lane for hash value ``h`` (hash bits
                                                       3:0)
-0x00C     STATUS    RO      (live)      (live)        [0] ready, [7:4] lane_busy of lanes 3 to 0
+0x00C     STATUS    RO      (live)      (live)        [0] ready, [7:4] lane_busy of lanes 3 to 0,
+                                                      other bits read zero
 0x010     PKT_IN    RO      0           core reset    packets committed at the ingress
 0x014     PKT_OUT   RO      0           core reset    packets whose last beat was taken on ``m_axis``
 0x018     DROPS     RO      0           core reset    oversize packets dropped
@@ -186,13 +187,19 @@ Write strobes. In CTRL, ``wstrb[0]`` writes bit 0 and ``wstrb[1]`` writes
 bits 15:8, and the other strobes have no effect. In STEER each strobe writes
 its byte.
 
-Encoding counters. ENC_PKT0 to ENC_PKT3, ENC_RAW and ENC_REFS count a
-packet a few ``clk`` cycles after its lane has finished encoding it.
-ENC_PKTn counts the packets steered to lane ``n``, dropped ones
-excepted. Once every packet has left and STATUS shows no lane busy, the four
-ENC_PKT counters add up to PKT_OUT, ENC_RAW equals RAW and ENC_REFS equals
-REFS. While packets are in the block, the encoding counters can be ahead of
-the egress counters, by how much is free.
+Counter timing. PKT_OUT, RAW, REFS and SEQ_ERR count a packet at the first
+``clk`` edge after the edge that takes its last beat on ``m_axis``. PKT_IN
+counts a packet, and DROPS a dropped one, at the third ``clk`` edge after the
+edge that takes its last beat (for a drop, its 64th beat) on ``s_axis``,
+later by as many cycles as that beat waits in the front buffer.
+
+Encoding counters. ENC_PKT0 to ENC_PKT3, ENC_RAW and ENC_REFS count a packet a
+few ``clk`` cycles after its lane has finished encoding it, and before its
+first beat is valid on ``m_axis``. ENC_PKTn counts the packets steered to lane
+``n``, dropped ones excepted. Once every packet has left and STATUS shows no
+lane busy, the four ENC_PKT counters add up to PKT_OUT, ENC_RAW equals RAW and
+ENC_REFS equals REFS. While packets are in the block, the encoding counters
+can be ahead of the egress counters, by how much is free.
 
 STATUS. ``ready`` is high once the index clear after the last core reset has
 ended, and ``s_axis_tready`` can rise only then. ``lane_busy`` is the lanes'
@@ -229,8 +236,9 @@ below. Where the order is free, a testbench must accept either outcome.
        at any later edge uses the new entry.
    * - A CTRL write while packets are in the block.
      - A packet uses the values in the shadow when its lane starts to encode
-       it. For packets already taken on ``s_axis`` the order against the write
-       is free.
+       it. A packet whose last beat is taken on ``s_axis`` after the write's
+       handshake edge uses the new values. For a packet whose last beat was
+       taken at or before that edge, which values it uses is free.
    * - The append and a lane's history read address one bank in one cycle.
        A lane reads half rows, and both halves of a row are in the row's
        bank.

@@ -194,14 +194,14 @@ last core reset.
 Lead rule. The ingress accepts the first beat of a packet only when the
 packet's last possible row, ``head + 63``, is less than ``oldest + 512``
 (``LEAD_ROWS``), where ``oldest`` is the start row of the oldest packet that
-has been sent to a lane and whose compression has not finished. With no such
+has been sent to a lane and whose verification has not finished. With no such
 packet the rule always holds. The ingress never stalls for this rule in the
 middle of a packet. Because W = 2,048 - 512 - 16 = 1,520, no row that a lane
 may still read is overwritten.
 
 The window follows from the ring and the lead. The ingress writes no row at
 or beyond ``oldest + 512``. A lane reads no row below
-``oldest - 1520``, because every packet still in compression starts at or
+``oldest - 1520``, because every packet still in verification starts at or
 after ``oldest``. That lowest row is overwritten only when the head reaches
 ``oldest - 1520 + 2048 = oldest + 528``, so the two rules keep 16 rows of
 guard between the writer and the oldest row that can still be read. The lead
@@ -418,14 +418,12 @@ Drain
 
 Configuration and status
   ``cfg_compress_en`` and ``cfg_anchor_mask`` come from core-domain shadow
-  registers; a lane reads them when its scan takes a packet. The outcome of
-  a CTRL change is therefore defined only for packets sent after
-  ``STATUS.lane_busy`` has read zero; for packets in flight, which of them
-  use the new value is free. With ``compress_en`` at 0 the lane neither looks
-  up nor inserts anchors, and the index keeps its contents. ``lane_busy`` is high
-  while the lane holds any packet, has a history request or credit in flight,
-  or clears its index. ``evt_packet`` pulses once for each packet whose
-  encoding is complete, with ``evt_raw`` and ``evt_refs``.
+  registers; a lane reads them when its scan takes a packet. With
+  ``compress_en`` at 0 the lane neither looks up nor inserts anchors, and the
+  index keeps its contents. ``lane_busy`` is high while the lane holds any
+  packet, has a history request or credit in flight, or clears its index.
+  ``evt_packet`` pulses once for each packet whose encoding is complete, with
+  ``evt_raw`` and ``evt_refs``.
 
 The lane's ports are listed below. Every one is timed on the lane's ``clk``,
 which is the top's gated lane clock, and ``rst_n`` is a synchronous input
@@ -498,12 +496,12 @@ queue with the same lane, so the lane travels with the packet.
 
 A first beat is admitted when the index clear has ended, the lead rule holds,
 the packet's lane has at least 64 staging credits and fewer than 32 packets
-are between admission and the egress. Every later beat of the packet is
-admitted at once, so a packet that has started passes at one beat a cycle.
-The lead check uses floor and head values that are two cycles old, so it is
-applied two rows tighter than the rule. A packet sent to a lane counts as
-pending for 13 cycles, which covers the time until the lane's floor shows it
-at the ingress.
+have been admitted and have not yet moved their last beat into the ``m_axis``
+output register. Every later beat of the packet is admitted at once, so a
+packet that has started passes at one beat a cycle. The lead check uses floor
+and head values that are two cycles old, so it is applied two rows tighter
+than the rule. A packet sent to a lane counts as pending for 13 cycles, which
+covers the time until the lane's floor shows it at the ingress.
 
 ``s_axis_tready`` is a register output and does not depend on
 ``s_axis_tvalid``. It is set for the next cycle only if the beats in the port
@@ -639,17 +637,22 @@ number. It takes the next entry, waits until that lane's descriptor shows the
 same sequence number, and gives the lane exactly ``out_desc_beats`` credits,
 one a cycle. The next packet's entry and descriptor are taken while the
 current packet's credits are still being issued, so a change of lane costs no
-cycle. The beats of the draining lane are registered at the egress, pass an
-eight-beat FIFO and leave through the ``m_axis`` output register. The
-sequence number on each last beat is compared with the expected one, and a
-mismatch is counted in ``SEQ_ERR``.
+cycle. The egress starts a lane's next packet no sooner than six cycles after
+that lane's previous one, because the lane's descriptor moves on only when the
+first credit has reached the lane. Packets that return to one lane sooner
+(one-beat packets over four lanes, two-beat packets over two) therefore leave
+at less than one beat a cycle. The beats of the draining lane are registered
+at the egress, pass an eight-beat FIFO and leave through the ``m_axis`` output
+register. The sequence number on each last beat is compared with the expected
+one, and a mismatch is counted in ``SEQ_ERR``.
 
 A credit is issued only against a free FIFO slot, so no beat is lost when
 ``m_axis_tready`` falls. The slot is held from the credit's issue until the
 beat leaves the FIFO, which takes seven cycles: the credit register, the
 lane's input register, ``DRAIN_LATENCY`` of three, the egress's arrival
 register, the FIFO write, and the pop into the output register. Eight slots
-therefore keep one credit a cycle flowing while ``m_axis_tready`` is high.
+therefore keep one credit a cycle flowing while ``m_axis_tready`` is high and
+the next packet is ready.
 
 The egress also raises a drain request for the lane that it is crediting, or
 will credit next, which keeps that lane's clock gate open.
@@ -696,9 +699,8 @@ offset    name      type  fields
 ========  ========  ====  ===============================================
 
 Counters are 32 bits, wrap, and are cleared by a core reset only. CTRL and
-STEER are cleared by either reset. A register write reaches the core-domain
-shadow copy within 4 ``clk`` cycles of the write handshake. The steering
-entry is read once, at a packet's first beat.
+STEER are cleared by either reset. The steering entry is read once, at a
+packet's first beat.
 
 Clocks and resets
 -----------------
@@ -929,15 +931,16 @@ register and at most two ``clk`` cycles to the next ``lite_clk`` edge. Every
 reset is tested at exactly 16 cycles.
 
 Release. The core domain leaves reset three ``clk`` cycles after ``rst_n``
-rises, and the lanes one cycle later, with their clocks held running for
-eight cycles and ``lane_busy`` high from their reset. The divider restarts
-in the first cycle out of reset. The AXI4-Lite reset ends with the fourth
-``lite_clk`` edge after the divider restarts, or after the synchronized
-``s_axil_aresetn`` releases when that is later, which is about 11 ``clk``
-cycles after the later of the two pins rises. After a core reset each lane clears both
-index banks, one address a cycle in both banks at once, which takes 256
-cycles. The ingress waits 272 cycles and then until every lane reports idle,
-and only then raises ``s_axis_tready`` and sets ``STATUS.ready``.
+rises, and the lanes one cycle later, with their clocks held running for eight
+cycles and ``lane_busy`` high from their reset. The divider restarts in the
+first cycle out of reset. The AXI4-Lite reset ends at the fourth ``lite_clk``
+edge after the later of the divider's restart and the registered release of
+``s_axil_aresetn``, which is the 10th or 11th ``clk`` edge after the later of
+the two pins rises, and the 11th when ``rst_n`` rises last or both rise
+together. After a core reset each lane clears both index banks, one address a
+cycle in both banks at once, which takes 256 cycles. The ingress waits 272
+cycles and then until every lane reports idle, and only then raises
+``s_axis_tready`` and sets ``STATUS.ready``.
 
 AXI4-Lite outputs in reset. During a core reset alone the divider is held, so
 ``lite_clk`` stops and the AXI4-Lite registers keep whatever they held. A
