@@ -380,6 +380,12 @@ open in that mode and ``lite_clk`` follows ``clk``. ``scan_en`` blocks every
 SRAM access, and the SRAMs have no built-in test. Hold ``test_mode`` and
 ``scan_en`` low in functional operation.
 
+The shift constraints (``rec_top.shift.sdc``) hold ``scan_en`` high by case
+analysis but leave ``test_mode`` free. Read them that way in a chip-level
+OpenSTA run too, and set no case analysis on ``test_mode`` in shift, because
+OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1.
+Every flop behind a gate, each lane flop among them, would then go untimed.
+
 What is not signed off
 ----------------------
 
