@@ -77,10 +77,11 @@ function-lane:
 top-early-synth: build/synth/rec_top.v
 	signoff run signoff/rec_top.toml --early $<
 
-# continuous integration: function checks of both levels, the lane through placement with its
-# gate, floorplan check and early sign-off, and the top's early sign-off; run with make -j4 ci
+# continuous integration: function checks of both levels, the top's four-state reset runs on
+# its RTL, the lane through placement with its gate, floorplan check and early sign-off, and
+# the top's early sign-off; run with make -j4 ci
 .PHONY: ci
-ci: function-top function-lane lane-place lane-gate lane-check lane-early top-early-synth
+ci: function-top function-lane fourstate-rtl lane-place lane-gate lane-check lane-early top-early-synth
 # sign-off of both levels from a clean checkout: the lane to GDS and its views, the top
 # on them to GDS, the sign-off command on each level with its figures recorded, and
 # the project's own checks on the final databases and netlists

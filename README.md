@@ -522,7 +522,11 @@ changes since:
   (commit 409724f), in `rec_history` alone, for the pin channels' routing
   in top runs 23 and 24 (`runs/top_25.rst`);
 - an assertion that every lane still reports busy when the reset tail ends
-  (commit 1f9e630), for finding 17.
+  (commit 1f9e630), for finding 17;
+- `rec_clocks` takes the synchronized `s_axil_aresetn` at every edge of a
+  core reset (commit 9847913), in the top alone, for the four-state run with
+  `rst_n` alone, which failed with `s_axil_bvalid` and `s_axil_rvalid`
+  unknown after the reset (`make fourstate-rtl`, `runs/top_45.rst`).
 
 ## Tools
 
@@ -536,13 +540,14 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and, for
 
 | command | what it does |
 |---|---|
-| `make -j4 ci` | the test command of CI: sign-off's lock, design, bench and mutant checks on both levels, coverage, the lane through placement with its gate, floorplan check and early sign-off, and the top's early sign-off on its netlist |
+| `make -j4 ci` | the test command of CI: sign-off's lock, design, bench and mutant checks on both levels, coverage, the top's four-state reset runs on its RTL, the lane through placement with its gate, floorplan check and early sign-off, and the top's early sign-off on its netlist |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make coverage` | line and branch coverage of both levels from the twelve runs, failing below 90% |
 | `make lane-cts`, `make lane-route`, `make lane-eco`, `make lane-eco2`, `make lane-gds`, `make lane-abstract` | the lane's scan stitching and clock tree, routing, the two ECOs on the routed lane (the second with its threshold swap), GDS and hand-off views |
 | `make top-place` | the top through placement on the lane's abstract |
 | `make top-scan top-stitch top-cts top-route top-cleanup top-eco top-report top-gds top-views` | the top's back end after placement: the route, the cleanup of the violations that it leaves (not on the way to sign-off since run top_31), the ECO on the routed top with its threshold repair, and the report, GDS and views of the ECO's database |
-| `make scan-flush-lane`, `make fourstate-lane` (and `-top`) | the scan flush and the four-state reset simulation on netlists written from the databases |
+| `make scan-flush-lane`, `make fourstate-lane` (and `-top`) | the scan flush and the four-state reset simulation on netlists written from the databases; the top's runs once with both resets and once with `rst_n` alone |
+| `make fourstate-rtl` | the top's two four-state reset runs on its RTL, elaborated by Yosys, since Icarus reads neither the RTL's concurrent assertions nor its packed-array parameters |
 | `make impl-checks` | utilization, SLVT share, gated share, insertion and skew, static IR and flat timing |
 | `make power`, `make power-final` | gate-level idle, one-lane and workload runs, their power ratios and the SRAM enable check, on the synthesized netlists or on netlists written from both final databases |
 | `make model` | the Murphi models (not in CI) |
