@@ -37,9 +37,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan
-set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan, with test_mode, which reaches the clock gates' SE pins
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*] test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] test_mode}]
 set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -83,7 +83,7 @@ input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
