@@ -329,8 +329,11 @@ run top_34's by the last two (`signoff run --only`). Run 02 (SIGNOFF
 OPEN, run 15's route) judged the whole-row interface. Lane sign-off run 03 (SIGNOFF PASS) judged the
 whole-row lane.
 
-CI (`make -j4 ci`) passed from a clean clone at commit f50795b in 18 min
-35 s on a quiet machine, within the 20-minute aim; at commit 5ceb8eb it took
+CI (`make -j4 ci`) passed from a clean clone at commit 7b56502 in 26 min
+27 s beside a top and a lane route; at commit 21635e6 its early sign-off
+failed on `test_mode` without an input delay in shift, which commit 7b56502
+budgets. It passed at commit f50795b in 18 min 35 s on a quiet machine,
+within the 20-minute aim; at commit 5ceb8eb it took
 22 min 9 s beside run top_40's detailed route at 10 threads, and at commit
 3ff2ad6 23 min 14 s, with a top sign-off run at 4 jobs and
 gate-level power runs beside it on the same machine; at 6bc2d31 it took
