@@ -67,3 +67,4 @@ top_40,2026-12-28,rec_top,placed again with the egress FIFO in the west row end 
 top_42,2026-12-28,rec_top,run 40's placement with the station spread read after a legalization and the global route's repair aiming 50 ps above zero: global route setup -17.5 ps at SS after its repair; detailed route 42222 13708 11794 3097 1731 1079 822 674 479 198 154 60 violations in 12 passes (all where the gap between the north lanes meets the north strip); sign-off before any ECO: drop 1.52% VDD and 1.58% VSS (met); func setup -176.1 ps at SS (278 endpoints); hold -28.8 ps; port register skew 59.4 ps on one register,-176.1,-13730.0,-28.8,0,60,n/a,n/a
 top_43,2026-12-28,rec_top,placed with the north lanes' gap keep-out; trunk at default resistance; slew repair at global route: 43561 14449 12606 3566 2130 1585 1142 959 645 386 180 120 violations in 12 passes (106 at pin channel 1's station); sign-off before any ECO: func setup -114.1 ps at SS; hold -66.1 ps,-114.1,-8276.0,-66.1,0,120,n/a,n/a
 top_44,2026-12-28,rec_top,run 40's placement; trunk at default resistance; slew repair at global route: 44424 15360 13950 4669 2758 1906 1494 1313 997 399 129 74 violations in 12 passes (71 in the north strip); sign-off before any ECO: func setup -135.7 ps at SS (232 endpoints); hold -20.3 ps; slew 52 pins; drop met,-135.7,-9457.0,-20.3,0,74,n/a,n/a
+top_45,2026-12-29,rec_top,from synthesis with the AXI4-Lite reset mend and test_mode free in shift: global route setup -87.2 ps at SS after its repair; detailed route 43484 15556 13432 4295 2277 1399 978 772 555 345 55 35 violations in 12 passes; sign-off before any ECO: func setup -109.5 ps at SS (171 endpoints); hold -42.2 ps (shift; test_mode to clock gate SE); slew 65 pins; every clock item met; flat shift hold -47.0 ps at SS,-109.5,-4590.0,-42.2,0,35,n/a,n/a

@@ -57,3 +57,83 @@ and the stitched lane, with placement parasitics and ideal clocks:
      flat_timing: FAIL 64 lane scan connections untimed in shift at SS
    test_mode free:
      flat_timing: 32 lane scan pins, 0 checks without a timed path
+
+Flow
+----
+
+.. code-block:: text
+
+   placement        SS setup -66.5 ps, tns -1611.5 ps (3_place reports)
+   tree             SS flat clk 472.5 to 638.4 ps (skew 165.9 ps), FF 330.1 to 450.8 ps (120.8 ps)
+   tree repair      SS setup -102.2 ps, tns -1909.2 ps
+   global route     SS setup -92.4 ps; after the slew repair tns -5248.4 ps;
+                    after the setup repair -87.2 ps, tns -1762.9 ps (run 44: -42.7, -120.7)
+   detailed route   43484 15556 13432 4295 2277 1399 978 772 555 345 55 35 violations, passes 0 to 11
+
+The route ends with 35 violations, against 74 in run 44 and 120 in run 43 (the
+keep-out at the north lanes' gap, commit 8603c07, is in this run's flow too).
+The markers were not sorted by region in this session. The route's picture is
+``runs/top_45_route.png``. No ECO, GDS, DRC or LVS has run on this route.
+
+Sign-off's checks on the route (before any ECO)
+-----------------------------------------------
+
+``signoff run signoff/rec_top.toml --only parasitics,corners,slack,clocks,electrical,power,ir
+-D final=7_route --out build/signoff/rec_top_route -j 4`` at commit 80d59f0, so with
+the shift constraints of commit 7b56502:
+
+.. code-block:: text
+
+   PASS  parasitics, corners
+   OPEN  slack 25 of 33
+     setup/func/SS   -109.5 ps, g_pair[0].u_history/select_half[1] to u_xbar/hist_rsp_data[386];
+                     171 endpoints, 4.59 ns in all             (run 44: -135.7 ps, 232, 9.457 ns)
+     output_setup    -49.9 ps, u_lane2/scan_out[3] to scan_out[11]; 8 endpoints
+     hold/func       -36.0 ps at SS (bank_address into the next pair's bank_address SI), -11.6 ps at TT,
+                     -23.2 ps at FF (select_half into u_ingress/candidate_row SI)
+     hold/shift      -39.9 ps at SS, -42.2 ps at TT, -39.0 ps at FF; 28, 47 and 52 endpoints,
+                     the worst test_mode to u_regs/_3533_/SE
+   OPEN  electrical 6 of 13: slew 65 pins at SS (worst 433.8 ps, u_egress), 10 at TT, 4 at FF;
+                     81 ports with no buffer (no ECO ran)
+   FAIL  clocks 13 of 14: every clock item passes, port register skew among them;
+                     the pending row rec_top:clocks was stale and is removed
+   ERROR power, ir: macro rec_lane: there is no file build/rec_lane/rec_lane.gds
+
+Power and drop did not run: the lane's rebuild was stopped after its route to
+free the cores for the top's, so the lane has no GDS in this build. The shift
+hold misses at the clock gates' SE pins are new: they are timed only since
+``test_mode`` is free and budgeted from 0 ns at the mean clock arrival, and the
+route stage, which read the constraints without that budget, did not repair
+them.
+
+Own checks on the route
+-----------------------
+
+The lane's routed database before its two ECOs (``build/rec_lane/8_route.odb``)
+stands in for its final one, which this build does not have. Its netlist differs
+from the signed-off lane's by the ECOs' sizing and buffers.
+
+.. code-block:: text
+
+   make build/impl/flat/shift_SS.txt build/impl/flat/shift_FF.txt (and func_*) TOP_FINAL=7_route
+                    IMPL_LANE_ODB=build/rec_lane/8_route.odb
+   flat_timing: 32 lane scan pins, 0 checks without a timed path          (SS and FF)
+   shift SS         setup +733.2 ps, hold -47.0 ps  u_lane3/hist_floor_row[23] to u_ingress/candidate_row[95]
+   shift FF         setup +792.3 ps, hold -23.2 ps  u_egress/order[1064] to u_ingress/p2_seq[5];
+                                                    u_ingress/in_data[169] to u_lane2/in_data_q[169] -16.7 ps
+   func SS          setup -109.5 ps, hold -47.0 ps
+   func FF          setup +76.4 ps, hold -23.2 ps
+
+   make fourstate-top TOP_FINAL=7_route VERIFY_LANE_ODB=build/rec_lane/8_route.odb
+   both resets      CHECKED 11 control outputs over 400 cycles, 0 unknown   FOURSTATE PASS
+   rst_n alone      CHECKED 11 control outputs over 400 cycles, 0 unknown   FOURSTATE PASS
+
+The flat shift check now times the scan connections between the lanes and the
+top, and it finds hold misses on them (the lane's flops into the ingress, the
+ingress into lane 2). Run top_42's "shift met at SS, hold -22.8 ps at FF" timed
+no gated flop and is replaced by these figures. The misses are listed in
+``signoff/pending`` (``top_flat_timing``, ``rec_top:slack``).
+
+Not run on this route: the ECO, GDS, DRC, LVS, sign-off's routing check, power
+and drop, the own clock check (``make impl-clock-top``), the scan flush, and the
+lane's ECOs and views in this build.
