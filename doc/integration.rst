@@ -389,29 +389,23 @@ Every flop behind a gate, each lane flop among them, would then go untimed.
 What is not signed off
 ----------------------
 
-The lane is signed off (SIGNOFF PASS, lane sign-off run 03). The top is not.
-Its second full sign-off run ends SIGNOFF OPEN, and the block must not be
-taken as signed off. The items below stand in ``signoff/pending`` with their
-figures.
+The lane is signed off (SIGNOFF PASS, lane sign-off run 06). The top is not,
+and the block must not be taken as signed off. The items below stand in
+``signoff/pending`` with their figures. The figures are those of run top_45's
+route before any ECO.
 
-* The top's detailed route does not converge and ends with 87,241
-  violations after three passes, most of them in the two strips between the
-  lanes and the bank row (run top_15). LVS finds 481 shorts, DRC fails 17 of 20 rule groups, and
-  the routing check passes 4 of 42 items on that route.
-* Top timing on that route misses setup by 366.3 ps at SS and hold by
-  110.0 ps at FF. Flat timing with the lane netlists misses setup by
-  666.0 ps at SS and hold by 92.9 ps at FF. Slew reaches 942 ps at SS on
-  1,593 pins.
-* The clock reaches the top's registers at up to 876.8 ps at SS counted
-  flat, against 595 ps, with 178.1 ps of skew against 100 ps, and the port
-  registers sit later than the agreed 545 ps (Clock latency above).
-* Idle and one-lane power miss their shares (Power and IR above).
-* Sign-off reads a static drop of 7.28% at a history bank of the top against
-  1.9%, and the own check misses every share at every load. The lane's own
-  check reads 0.74% against 0.5% where sign-off passes it (0.451%).
-* In the lane, the SRAM clocks lead their first registers by 17 to 64 ps at
-  FF against 60 ps, and the own clock check reads 85.2 ps of slew at TT on
-  SRAM clock repeater inputs against 60 ps.
+* The detailed route ends with 35 violations. DRC, LVS and the routing check
+  have not run on this route.
+* Timing misses setup by 109.5 ps at SS on the history's gather chain, hold
+  by 36.0 ps in func and by 42.2 ps in shift, and slew on 65 pins. 81 ports
+  meet logic without a buffer.
+* Flat timing with the lane netlists misses hold by 47.0 ps at SS on the
+  scan paths from the lanes into the ingress.
+* The own clock check, last run on run top_42's route, reads 735.0 ps of
+  insertion at SS against 595 ps and 205.4 ps of skew against 100 ps.
+* The lane's shift constraints hold ``test_mode`` at 1, so their shift
+  timing reaches no lane flop behind a clock gate. The top's flat check
+  covers the scan paths between the lanes and the top.
 
 Open items
 ----------
