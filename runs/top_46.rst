@@ -131,12 +131,50 @@ The second ECO then started. Its session warns of 37 SPEF lines whose nets it
 cannot find (``STA-1650``), all on nets that the route stage's gate cloning named
 ``clone_1_u_ingress/...`` and ``clonenet_1_u_ingress/...``. The slash in those
 flat names reads as a hierarchy divider. Those nets are timed there without
-their extracted wires. The second ECO, the threshold swap and sign-off on the
-ECO's database had no result when this record was written.
+their extracted wires.
+
+The second ECO
+--------------
+
+The session was stopped with the session of 2026-12-29 and ran again from the
+first ECO's route with ``make top-eco TOP_ROUTE_THREADS=7`` (beside the lane's
+route at 8 threads). With sign-off's parasitics of the first ECO's route, FF
+alone:
+
+.. code-block:: text
+
+   eco: before: FF setup 95.7 ps, hold -15.2 ps
+   eco: 64 new or resized cells
+   eco: 128 nets touched, 0 wires removed
+   eco: after, estimated on the rerouted nets: FF setup 95.7 ps, hold 5.0 ps
+
+Its first round routed clean in six passes (168, 35, 30, 17, 17 and 0
+violations, 1 h 18 min at 7 threads): the 15 violations that the first ECO
+left in pin channel 1 were repaired with it. The trunk check passed again
+(``fix trunk: check PASS, 0 of 6 trunk nets differ from build/rec_top/7_route.def
+in build/rec_top/8_eco2_route.odb.def``).
+
+The threshold swap
+------------------
+
+On its own extraction of the routed database (not sign-off's), ``vt_swap.tcl``
+stepped 13,332 cells (SLVT from 28.2% to 17.9% of 41,364 cells; cell leakage at
+SS from 1.7344 to 1.2581 mW, the SRAMs' 1.0312 mW apart):
+
+.. code-block:: text
+
+   vt_swap: before: SS setup -75.9 ps, tns -1304.7 ps, FF hold -151.0 ps, SS hold -97.1 ps
+   vt_swap: after: SS setup -69.0 ps, tns -771.6 ps, FF hold -135.4 ps, SS hold -75.6 ps
+   vt_swap: after: 41364 cells, SLVT 17.9%, LVT 13.1%, RVT 69.0%, 46 slew and capacitance violations
+
+Its repair left 42 paths below its margin; the worst are ``scan_out[9]``
+(-69.0 ps) and clock gate enables. Its hold figures disagree with the second
+ECO's session, which read -15.2 ps at FF on sign-off's parasitics before its
+repair; only sign-off's timing on the final database settles them.
 
 Not run
 -------
 
-The lane was not rebuilt on this machine, so the top's GDS, sign-off's power
-and drop, and the own checks that read the lane's database could not run.
-``make signoff`` was not run end to end.
+When this section was written, the lane was being rebuilt (its route had not
+finished), so the top's GDS, sign-off on the final database and the own checks had
+not run.
