@@ -172,9 +172,63 @@ Its repair left 42 paths below its margin; the worst are ``scan_out[9]``
 ECO's session, which read -15.2 ps at FF on sign-off's parasitics before its
 repair; only sign-off's timing on the final database settles them.
 
+Sign-off's checks on the final database
+---------------------------------------
+
+``signoff run signoff/rec_top.toml --only parasitics,slack,electrical,clocks,routing,placement,grid,corners,equiv,macros
+--out build/signoff/rec_top_pre -j 3`` on ``8_eco.odb`` at commit 64ca689 (31 min):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 46 pins over; worst u_egress/_12400_/A2 0.435 ns (at most 0.32)
+           fail slew/func/TT: 14 pins over; worst u_ingress/_08152_/B 0.3674 ns (at most 0.32)
+           fail slew/func/FF: 14 pins over; worst u_egress/_10392_/A1 0.3646 ns (at most 0.32)
+           (shift: the same pins)
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  slack        28 of 33 items passed
+           fail setup/func/SS: -0.062568 ns, u_ingress/queue_tail_valid$_SDFF_PP0_/QN to clone_1_u_ingress/_12668_/ENA; 24 of 20626 endpoints miss, by 0.5529 ns in all
+           fail output_setup/func/SS: -0.06894 ns, u_lane2/scan_out[1] to scan_out[9]; 9 of 397 endpoints miss
+           fail hold/shift/SS: -0.027377 ns, test_mode to u_regs/_3533_/SE; 2 of 18615 endpoints miss
+           fail hold/shift/TT: -0.030916 ns, test_mode to u_regs/_3533_/SE; 14 of 18615 endpoints miss
+           fail hold/shift/FF: -0.032294 ns, test_mode to u_regs/_3533_/SE; 45 of 18615 endpoints miss
+   PASS  macros       11 of 11 items passed
+   OPEN  routing      4 of 13 items passed
+           59 markers (Metal Spacing 34 on M6 and 12 on M7, Corner Spacing 4, end-of-line
+           spacing 4, Rect Only 4, one short), every one on clock_trunk_1_out (26) or
+           clock_trunk_2_out (33)
+   PASS  clocks       13 of 13 items passed
+
+Func hold now passes at every corner, and so do the ports' buffers and every clock
+item. The three threshold-swap figures above (its own extraction) were pessimistic
+against these.
+
+The same routing check on the route before the ECO (``-D final=7_route --out
+build/signoff/rec_top_pre7``, 21 min) reads 59 markers as well: 51 in pin channel 1
+(x 172.6 to 202.1 um) and 8 on ``clock_trunk_1_out`` (four Rect Only, three spacing
+markers and the short to ``net2103``, all at x 299.5 to 304.3 um). The ECOs repaired
+the 51 in the pin channel and left 51 new markers between the two trunk nets and the
+signal wires that their rounds routed beside them, along the trunk's M6 run at y 175.2
+to 175.4 um and its M7 risers.
+
+The ECO's rounds routed with the trunk held as FIXED wiring and reported no
+violation, and the router's own check (``drt::check_drc``) on the final database in a
+box of x 170 to 200 um, y 170 to 180 um finds none of the 17 trunk markers that
+sign-off's routing check reads there. Sign-off's check reads the nets back from DEF
+first. The trunk's wire in the database is the route's, opcode for opcode, except for
+its wire type, and setting it back to ROUTED does not change the router's count. So the
+router's view of the FIXED trunk's neighbours, during the rounds and in its check,
+differs from sign-off's; why was not found. Until it is, the ECO's rounds route signal
+wires closer to the trunk than the layers' spacing allows.
+
 Not run
 -------
 
 When this section was written, the lane was being rebuilt (its route had not
-finished), so the top's GDS, sign-off on the final database and the own checks had
-not run.
+finished). So the top's GDS, sign-off's drc, lvs, power, drop and level checks, the
+function, mutant and gate-level checks, the own checks and ``make signoff`` as a whole
+had not run on this database.

@@ -31,20 +31,26 @@ half-row lane of run lane_14 is in `runs/lane_route.png`.
 
 The design is **not signed off**.
 
-Latest top run (`runs/top_46.rst`, commit 8e9101a): from a clean checkout at
-commit d72a3a7, `make signoff` stopped with status 2 at sign-off's parasitics
-of the top ECO's route, because the ECO's routing rounds had left
-`clock_trunk_2_out` open (as on run 42's route). The ECO now writes the trunk's
-wires back from the route as FIXED wiring before its rounds, checks them
-against the route after each ECO's rounds, and never changes a cell on a trunk
-net. The top was built again from synthesis on a new machine (run top_46): the
-route ends with 59 violations after pass 11, 49 of them in pin channel 1 beside
-its clock station and four `Rect Only` on `clock_trunk_1_out`, which the
-ECO's rounds cannot repair with the trunk fixed. On that route the first ECO
-routed to 15 violations, all in pin channel 1, and left every trunk net as
-routed. Sign-off's parasitics of its route, the step that had failed, now pass
-(3 of 3). The second ECO and what follows had not finished when this was
-written, and `make signoff` has not been run end to end after the change.
+Latest top run (`runs/top_46.rst`): the top built from synthesis at commit
+d72a3a7, routed, and taken through both ECOs and the threshold swap with the
+trunk held as FIXED wiring (commit 8e9101a). `make signoff` from a clean
+checkout at d72a3a7 had stopped with status 2 at sign-off's parasitics of the
+first ECO's route, because that ECO's routing rounds left `clock_trunk_2_out`
+open. On run 46 that step passes (3 of 3), the trunk check passes after both
+ECOs, and the second ECO's round routes clean by the router's count.
+
+Sign-off's checks on run 46's final database (`signoff run --only`, ten
+groups, commit 64ca689): clocks (13 of 13), parasitics, placement, grid,
+equivalence, corners and macros pass. Open: func setup -62.6 ps at SS (24
+endpoints), output setup -68.9 ps (9 endpoints), shift hold up to -32.3 ps
+(test_mode to clock gate SE pins); func hold passes at every corner; slew
+over the limit on 46 pins at SS; and 59 routing markers, every one between
+the two trunk nets and their neighbours. 51 of those come from the ECO's
+rounds: the router, which sees the trunk as FIXED, reports none of them (see
+the weaknesses below). The lane was being rebuilt on this machine when this
+was written, so the top's GDS, DRC, LVS, power and drop, the function,
+mutant and gate-level checks and the own checks have not run on this
+database, and `make signoff` has not been run end to end since the change.
 
 The committed rows of `runs/signoff.csv` for `rec_top` come from top sign-off
 run 02 (commit 734263b, run 15's route); no later top sign-off ran in full.
@@ -399,13 +405,14 @@ come from databases with whole-row reads, which the next runs replace.
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -99.3 ps with the egress FIFO in the west row end (top_40; the beat bus into the CRC); -99.8 ps with the CRC in the east row end; -23.3 ps in top_27 with the CRC in the north strip | top_40 (commit 1319a22); top_32 (commit c3295f7); top_27 (commit a1d0c70) | missed at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | run 40's global route, without the strips' adjustment: 23 cut and layer figures over the aims, all layers together 19.7% in the south strip at the west row end (run 38: 40.9%) and 68.6% at the boundary of pairs 0 and 1 (run 38: 75.7%); with the strips' M2 and M4 adjusted by a quarter in the global route: M6 over the banks up to 67.0%, 16 strip figures over 60%, all layers together up to 75.6% and M6 alone up to 92.9% (north strip at the row's middle); without: M6 over the banks up to 59.4%, 24 strip figures over, all layers up to 87.6% and M4 up to 95.9% | `flow/top/track_budget.py` on top_40's and top_38's global routes; `flow/top/track_budget.py` on top_35's global route (commit 5b34bfe); top_33's global route | open |
-| top routing | clean on M1 to M7 | run 46's route from synthesis: 59 violations after pass 11, 49 in pin channel 1 beside its clock station, four `Rect Only` on the trunk (top_46, commit d72a3a7); run 45's route from synthesis: 35 violations after pass 11, not yet sorted by region (top_45, commit 21635e6); with 12 um pin channels: 35 violations after pass 11 (top_40) and 60 (top_42), all but two where the gap between the north lanes meets the north strip, none beside pin channel 0; 86 after pass 11 with the split leaves, 55 on M6 beside pin channel 0 and 30 at the egress spot (top_38), 11 after the ECO's routing round (top_38_eco); 149 violations after pass 11 on the new grid, 63 of them on M6 beside pin channel 0, 43 in the north strip between the north lanes, 20 at pin channel 0's station and 20 at the egress spot (top_37); 113 with the CRC in the east row end, in five places, none in the north strip (top_32), 96 after five more passes; 368 with the strips' M2 and M4 adjusted in the global route, none in the strips but all at pin channel 0's station and on M6 beside it (top_35); 195 with the route's critical-net and resistance options (top_33), 177 with those and the stations spread (top_34); 199 after pass 11 with the split register branches and cut guides, none on the trunk, all in two clusters where the first pin channel meets the strips (top_31); 67 after pass 13 (top_27), 94 after pass 11 (top_28); the cleanup stage took top_31 to 1,791 after its fifth pass and is not used; with 17 um channels, over the 12 um limit: 66 after nine passes (top_26) | top_40 (commit eb2451b); top_42 (commit be93222); top_38_eco (commit aa7be6d); top_38 (commit 308bb61); top_37 (commit 0ac95da); top_32 (commit c3295f7); top_35 (commit 5b34bfe); top_33 (commit 0a3cb7f); top_34 (commit 8c677eb); top_31 (commit bacab73); top_27 (commit a1d0c70); top_28 (commit 051d7d9); top_26 (commit c8ae98c) | open, in `signoff/pending` |
+| top routing | clean on M1 to M7 | run 46: 59 violations after the route's pass 11 (49 in pin channel 1, four `Rect Only` on the trunk); the first ECO's rounds end with 15, the second's with none, by the router's count; sign-off's routing check reads 59 markers on the route and 59 on the final database (below); earlier routes in their records (`runs/top_26.rst` to `runs/top_45.rst`) | top_46 (commits d72a3a7 and 8e9101a, `runs/top_46.rst`) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | run 42's route before any ECO (own check, extracted): clk 735.0 ps at SS (569.0 ps at TT, 478.2 ps at FF), skew 205.4, 163.0 and 142.1 ps; lite_clk 630.5 ps and 75.0 ps at SS, met at every corner; trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps (run 15's placement); on run 27's placement at the tree stage clk 644.5 ps SS with 170.0 ps skew, 141.2 ps with the registers split by side of the row (105.2 ps at FF); old tree routed 876.8 ps | `make impl-clock-top TOP_FINAL=7_route` on top_42 (commit be93222, `runs/top_42_own.rst`); top_19; top_27; trials top_30 (commit 6ded845); top_15 | open, in `signoff/pending` |
-| port register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | every clock item met on run 45's route before any ECO (`runs/top_45.rst`); one of 664 port registers over on run 42's route (59.4 ps at SS, 47.7 ps at TT against 47.15 ps); within the limit at every corner on run 40's route (43.0 ps at SS on clk) and on run 38's before and after its ECO; run 37's: 27.5 ps at SS, 25.6 ps at TT, 25.1 ps at FF on clk; lite_clk 39.8 ps at SS against 94.3 ps; 84.0 ps on run 32's route | `signoff run --only` on top_42, top_40, top_38 and top_37; top_32 | met on run 40's route before any ECO, missed by one register on run 42's, in `signoff/pending`
+| port register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | every clock item passes (13 of 13) on run 46's final database | `signoff run --only` on top_46 at commit 64ca689 (`runs/top_46.rst`) | met on run 46's final database; no full sign-off run yet |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
-| clock slew at every clock network pin, top (own check) | <= 60 ps at TT | sign-off: 42.6 ps at most on every register clock pin on run 40's route, 51.7 ps on run 38's; tree stage with placement estimates (`make top-clock-slew`): 57.6 ps, none of 8,301 register clock pins over, with the builder's spread leaves split (commit ab87df1, on run 34's placement), against 159.5 ps and 78 over on run 34's tree; sign-off: 116.0 ps on 62 pins on run 37's route and 133.6 ps on run 35's (both run 34's tree, unsplit); 391.9 ps on 164 of 8,302 register clock pins (egress order registers) on run 32's route, 349.8 ps on 70 pins of the ingress on run 31's; own check 140.5 ps on 123 pins (trunk trial, run top_19) | `signoff run --only` on top_40 and top_38; `flow/top/tree_slew.tcl` on a trial tree (`runs/checks_failing_inputs.rst`); `signoff run --only` on top_37, top_35 and top_32; top sign-off run 03; top_19 | sign-off's clock checks met on run 38's route before any ECO; the own check misses on run 42's route: 238.5 ps at TT on 260 of 59,592 clock network pins (builder's leaf buffer inputs in the ingress; `runs/top_42_own.rst`) |
-| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | run 45's route before any ECO: func setup -109.5 ps at SS (171 endpoints, the gather chain), output setup -49.9 ps (lane 2's scan_out), hold -36.0 ps at SS in func, -42.2 ps at TT in shift (test_mode to the clock gates' SE pins); `signoff run --only` at commit 80d59f0 (`runs/top_45.rst`); run 42's route before any ECO: func setup -176.1 ps at SS (278 endpoints, the gather chain), +67.9 ps at TT, +125.2 ps at FF; hold -28.8 ps (81 to 85 endpoints); run 40's route before any ECO: func setup -185.2 ps at SS (377 endpoints, the gather chain into the crossbar), +72.0 ps at TT, +129.6 ps at FF; hold -25.5 ps at SS (bank read data into the crossbar), -5.9 ps at FF in shift; run 38's route after its ECO: func setup -828.8 ps at SS (438 endpoints), hold -6.3 ps; run 38's route before any ECO: func setup -159.8 ps at SS (520 endpoints), hold at most -9.8 ps (shift at FF); run 37's route before any ECO: func setup -189.9 ps at SS (558 endpoints), hold -12.5 ps at SS and -8.0 ps at FF in func, -24.3 ps at FF in shift; run 35's route before any ECO: func setup -169.5 ps at SS (453 endpoints, the gather chain into the crossbar), +54.8 ps at TT, +114.0 ps at FF; hold -8.1 ps at SS and -12.0 ps at FF in func, -15.9 ps at FF in shift; run 32's route before any ECO, routed from the plain global route: func setup -752.7 ps at SS (662 endpoints, the chain hops round the banks), hold -42.6 ps at SS and -73.3 ps at FF in both modes; run 31's route: func setup -247.3 ps at SS (483 endpoints), hold -89.4 ps at SS and -71.4 ps at FF, shift hold -80.7 ps at SS | `signoff run --only` on top_42 (commit be93222, `runs/top_42.rst`); `signoff run --only` on top_40 (commit eb2451b, `runs/top_40.rst`) and on top_38's ECO (commit aa7be6d, `runs/top_38_eco.rst`); `signoff run --only` on top_38 (commit 308bb61, `runs/top_38.rst`), top_37 (commit 0ac95da, `runs/top_37.rst`), top_35 (commit 5b34bfe, `runs/top_35.rst`) and top_32 (commit c3295f7, `runs/top_32.rst`); top sign-off run 03 (top_31, commit 2701a4b) | open, in `signoff/pending` |
-| top DRC, LVS, routing (sign-off) | clean | run 40's route: LVS 7 shorts, DRC 12 markers of M4.AUX.3 (M4 bends) on 303 of 1,512 windows, routing 4 of 14 items, all in the north cluster where the gap between the north lanes meets the north strip; placement, grid and macros pass; DRC 18 markers in 4 rules (M4 and V4 spacing, M4 bends), LVS 33 shorts, routing 4 of 21 items, all in the route's two clusters | `signoff run --only` on top_40 (`runs/top_40.rst`); top sign-off run 03 (top_31) | open, in `signoff/pending` |
+| clock slew at every clock network pin, top (own check) | <= 60 ps at TT | sign-off's clock checks (register clock pins) pass on run 46's final database; the own check, over every clock network pin, last ran on run 42's route: 238.5 ps at TT on 260 of 59,592 pins (the builder's leaf buffer inputs in the ingress) | `signoff run --only` on top_46 (`runs/top_46.rst`); `make impl-clock-top TOP_FINAL=7_route` on top_42 (`runs/top_42_own.rst`) | own check missed on run 42's route and not run on run 46 |
+| top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | run 46's final database: func setup -62.6 ps at SS (24 endpoints, 0.553 ns in all, the ingress queue into a cloned clock gate's enable), output setup -68.9 ps at SS (lane 2's scan_out, 9 endpoints), shift hold -27.4 ps at SS, -30.9 ps at TT and -32.3 ps at FF (2, 14 and 45 endpoints, test_mode to the register file's clock gate SE pins); func hold met at every corner; run 46's route before its ECOs read setup -151.0 ps at SS in the first ECO's session | `signoff run --only` on top_46 at commit 64ca689 (`runs/top_46.rst`) | open, in `signoff/pending` |
+| top electrical (sign-off) | slew, capacitance and fanout within limits, every port buffered | run 46's final database: slew over the limit on 46 pins at SS (up to 435.0 ps, egress), 14 at TT and 14 at FF (up to 367.4 ps); capacitance and the port buffer items pass | `signoff run --only` on top_46 at commit 64ca689 (`runs/top_46.rst`) | open, in `signoff/pending` |
+| top DRC, LVS, routing (sign-off) | clean | routing on run 46's final database: 4 of 13 items, 59 markers, all between `clock_trunk_1_out` or `clock_trunk_2_out` and a neighbour (34 M6 and 12 M7 spacing, 4 corner spacing, 4 end-of-line, 4 `Rect Only`, one short); on its route before the ECOs: 59 markers, 51 in pin channel 1 and 8 on the trunk; DRC and LVS not run on run 46 (no GDS yet); on run 40's route LVS 7 shorts and DRC 12 markers of M4.AUX.3 | `signoff run --only` on top_46 (`runs/top_46.rst`) and on top_40 (`runs/top_40.rst`) | open, in `signoff/pending` |
 | top static IR at full load | <= 1.9% (sign-off and own check) | sign-off 1.52% VDD and 1.58% VSS on run 42's route with the stations' large clock buffers spread (64.77 mW); sign-off 1.56% VDD and 2.08% VSS on run 40's route (64.35 mW) and 1.59% and 2.11% after run 38's ECO, at the same stack of four clock buffers at pin channel 2's station, which the spread takes since commit be93222 (run 42); sign-off 1.60% VDD and 2.13% VSS on run 38's route with the split leaves, at a heap of clock buffers at pin channel 2's station (64.45 mW); 1.54% VDD and 1.65% VSS at pin channel 2's station on run 37's route with the M5 straps at 4.17 um (64.01 mW); own check not run on it; grid probe with the M5 straps at 4.17 um (commit f8fa24e) laid on run 34's route: sign-off 1.51% VDD and 1.61% VSS at pin channel 2's station (63.89 mW), against 2.52% and 2.72% with the old offset; sign-off 2.28% VDD at a CRC repair buffer in pin channel 3 and 2.83% VSS at a branch head in pin channel 1 on run 32's route (64.15 mW); 2.46% VDD, 2.34% VSS at a gate branch beside lane 1's clock pin on run 31's route (7.28% on run 15's route and old grid); own check 1.75% and 1.66% on the placed top (run top_18) | `signoff run --only` on top_42; `signoff run --only` on top_40 and top_38's ECO; `signoff run --only power,ir` on top_38 (`runs/top_38.rst`), top_37 (`runs/top_37.rst`), on the probe (`runs/top_34_grid.rst`) and on top_34 and top_32; top sign-off run 03; top_18 | sign-off met on run 42's route (and run 37's), missed on runs 38 and 40; the own check not run on a route, in `signoff/pending`
 | flat IR to every lane cell (own check) | <= 2.4% at full load (3% at 1.25 times) | 2.13% VDD, 2.15% VSS on the new grid | top_18 | met before routing |
 | lane static IR (own check, fed at the top's M7 landings) | <= 0.5% | 0.530% VDD, 0.500% VSS (3.338 and 3.151 mV against 3.150 mV) at 19.10 mW, with the workload run's activity and the SRAMs at 1.5 mW each; sign-off 0.484% at 23.58 mW, fed over all lane pins | `make build/impl/ir/rec_lane.txt` on lane_15 with top_27's grid (`runs/lane_ir_workload.rst`); lane sign-off run 06 | open, in `signoff/pending` |
@@ -558,10 +565,12 @@ Known weaknesses:
   time through make, in separate checkouts of the commits named in the
   records.
 - With the trunk's wires FIXED, the ECO's routing rounds cannot repair a
-  violation on the trunk itself. Run top_46's route has four (`Rect Only` on
-  `clock_trunk_1_out`'s M6 wire at x 304.1 to 304.3 um). After the ECO the
-  router no longer lists them, though the wire is unchanged, so only
-  sign-off's DRC can show whether they remain.
+  violation on the trunk itself, and they route signal wires closer to the
+  trunk than the layers' spacing allows without reporting it: on run 46's
+  final database sign-off's routing check reads 59 markers, all on
+  `clock_trunk_1_out` and `clock_trunk_2_out`, 51 of them new since the
+  route. The router's own check on that database reads none of them in a
+  box where sign-off reads 17. The cause was not found (`runs/top_46.rst`).
 - Nets that the route's gate cloning names `clone_1_u_ingress/...` hold a
   slash in a flat name, and the second ECO's session cannot match 37 of
   their SPEF lines (STA-1650), so it times them without their wires.
