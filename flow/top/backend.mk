@@ -448,11 +448,12 @@ $(TOP_BUILD)/8_eco_grt.odb: $(TOP_BUILD)/8_eco.stamp | libs
 	  $(ORPYTHON) flow/top/fix_trunk.py fix 2>&1 | tee $(TOP_BUILD)/logs/8_eco_trunk.log
 	mv $@.tmp $@
 
-# The trunk's wires are written back as FIXED from the route's DEF before the rounds, and
-# the rounds' DEF is held against the route's after them. On run top_42's route the rounds
-# left the trunk's wires as ROUTED, and the router's repair passes moved clock_trunk_2_out
-# beside the ECO's cells at pin channel 1's station and left it open (runs/top_42_eco.rst).
-# The ECO also stops if it would change a cell on a trunk net (flow/lane/eco.tcl).
+# Before each ECO's rounds the trunk's wires are written back from the route's DEF as
+# FIXED, so that the router's repair passes never rip them up, with a guard rectangle over
+# each wide segment, because the router reads a segment from the database at the layer's
+# default width (flow/top/trunk_wire.py, guard_items). After the rounds the trunk, guards
+# and all, is held against the route's, then the guards come off and the DEF is written
+# again. The ECO also stops if it would change a cell on a trunk net (flow/lane/eco.tcl).
 
 # the detailed-routing rounds of an ECO whose databases are named $(1)_grt and $(1)_route
 define top_eco_rounds
@@ -469,6 +470,8 @@ define top_eco_rounds
 	done; test -f $@.tmp || { echo "eco: no clean round in $(TOP_ECO_ROUTE_ROUNDS)"; exit 1; }
 	IN_ODB=$@.tmp DEF_FILE=$(TOP_BUILD)/$(TOP_ECO_INPUT).def ECO_DEF=$@.def REPORT=$(TOP_BUILD)/reports/$(1)_trunk.rpt \
 	  $(ORPYTHON) flow/top/fix_trunk.py check 2>&1 | tee $(TOP_BUILD)/logs/$(1)_trunk.log
+	IN_ODB=$@.tmp OUT_ODB=$@.tmp DEF_FILE=$(TOP_BUILD)/$(TOP_ECO_INPUT).def OUT_DEF=$@.def \
+	  $(ORPYTHON) flow/top/fix_trunk.py restore 2>&1 | tee -a $(TOP_BUILD)/logs/$(1)_trunk.log
 	mv $@.def $(TOP_BUILD)/$(1)_route.def
 	mv $@.tmp $@
 endef
@@ -490,13 +493,15 @@ $(TOP_ECO2_SPEF_DIR)/FF.spef: $(TOP_BUILD)/8_eco_route.odb
 
 $(TOP_BUILD)/8_eco2.stamp: FORCE $(TOP_BUILD)/8_eco_route.odb $(TOP_ECO2_SPEF_DIR)/FF.spef
 	@$(STAMP) $@ $(TOP_BUILD)/8_eco_route.odb $(TOP_ECO2_SPEF_DIR)/FF.spef flow/lane/eco.tcl \
-	  flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) $(LANE_LIB_FF) -- $(TOP_ECO2_SETTINGS)
+	  flow/top/fix_trunk.py flow/top/trunk_wire.py flow/top/corners.tcl flow/top/rc.tcl $(TOP_SDC_ALL) $(LANE_LIB_FF) -- $(TOP_ECO2_SETTINGS)
 
 $(TOP_BUILD)/8_eco2_grt.odb: $(TOP_BUILD)/8_eco2.stamp | libs
 	IN_ODB=$(TOP_BUILD)/8_eco_route.odb OUT_ODB=$@.tmp SPEF_DIR=$(TOP_ECO2_SPEF_DIR) CORNERS_TCL=flow/top/corners.tcl CORNERS=FF \
 	  ECO_STEPS=hold ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) ECO_PADDING=$(TOP_ECO_PADDING) ECO_NEIGHBOUR_REACH=0 \
 	  THREADS=$(TOP_ROUTE_THREADS) $(TOP_CORNER_ENV) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/lane/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_eco2.log
+	IN_ODB=$@.tmp OUT_ODB=$@.tmp DEF_FILE=$(TOP_BUILD)/$(TOP_ECO_INPUT).def \
+	  $(ORPYTHON) flow/top/fix_trunk.py fix 2>&1 | tee $(TOP_BUILD)/logs/8_eco2_trunk.log
 	mv $@.tmp $@
 
 $(TOP_BUILD)/8_eco2_route.odb: $(TOP_BUILD)/8_eco2_grt.odb flow/top/route_clean.tcl flow/top/split_guides.tcl flow/top/fix_trunk.py flow/top/trunk_wire.py

@@ -4,7 +4,11 @@
 #
 # NETS_FILE lists the nets (flow/top/clean_nets.py). Their wires come off, except the
 # trunk's, which keeps its tracks along the row and is mended in place by the router's
-# repair passes. In the ECO's rounds the trunk's wires are FIXED, and the router leaves them. A round that stops at DRT-1231 (a pin with no access point) adds that
+# repair passes. The router reads the trunk's segments from the database at the layers'
+# default width, so in the cleanup it holds other nets only to that width's spacing from
+# them. In the ECO's rounds the trunk's wires are FIXED, with a guard rectangle over each
+# wide segment (flow/top/fix_trunk.py), and the router leaves them and keeps the wide
+# wires' spacing. A round that stops at DRT-1231 (a pin with no access point) adds that
 # pin's net to the list and exits with status 3, and the next round starts again from the
 # same database, as the ECO's routing rounds do.
 

@@ -91,6 +91,39 @@ def write_items(net, items, wire_type="ROUTED"):
     encoder.end()
 
 
+def guard_items(items):
+    """A rectangle over each of the trunk's wide segments, with its extensions.
+
+    The detailed router reads a wire's path segments from the database at the layer's
+    default width: it passes over the rule that the wire was written under (OpenROAD's
+    detailed router, io::Parser::updateNetRouting). Against a trunk wire that it did not
+    route itself, a 0.16 um segment then counts as 0.032 um wide, and the router places
+    other nets' wires at the default spacing from that thin line, 32 nm from the wire's
+    real edge, where sign-off's routing check reads the wide wire's spacing. A rectangle
+    in a wire it reads as drawn. Each guard is its segment's own shape, so it adds no metal.
+    """
+    guards = []
+    for item in items:
+        if item["kind"] != "segment" or item["rule"] is None:
+            continue
+        width = item["rule"].getWidth()
+        if width <= item["layer"].getWidth():
+            continue
+        half = width // 2
+        start, end = sorted((item["from"], item["to"]), key=lambda point: (point[0], point[1]))
+        start_ext = half if start[2] is None else start[2]
+        end_ext = half if end[2] is None else end[2]
+        if start[0] == end[0] and start[1] != end[1]:
+            box = (start[0] - half, start[1] - start_ext, end[0] + half, end[1] + end_ext)
+        elif start[1] == end[1]:
+            box = (start[0] - start_ext, start[1] - half, end[0] + end_ext, end[1] + half)
+        else:
+            raise WireError(f"a segment from {start[:2]} to {end[:2]} is neither horizontal nor vertical")
+        offsets = [box[0] - start[0], box[1] - start[1], box[2] - start[0], box[3] - start[1]]
+        guards.append({"kind": "rect", "layer": item["layer"], "at": (start[0], start[1]), "rect": offsets})
+    return guards
+
+
 def trunk_nets(block):
     """The nets under the trunk's rule."""
     return [net for net in block.getNets() if net.getNonDefaultRule() is not None
