@@ -31,6 +31,12 @@ half-row lane of run lane_14 is in `runs/lane_route.png`.
 
 The design is **not signed off**.
 
+Run top_47 (`runs/top_47.rst`) lays the top out again from synthesis at
+commit 771cdc0 with the guarded trunk of commit 5d79332 in its ECO, and the
+lane from synthesis beside it; it has not finished. The last finished layout
+is run top_31's route, the last one taken to GDS. Run 46's figures below are
+of the flow before the guards.
+
 Latest top run (`runs/top_46.rst`): the top built from synthesis at commit
 d72a3a7, routed, and taken through both ECOs and the threshold swap with the
 trunk held as FIXED wiring (commit 8e9101a). `make signoff` from a clean
@@ -558,19 +564,17 @@ Known weaknesses:
   are upper bounds. Those drop runs also left out wire capacitance.
 - The top has not been closed on the committed lane views yet, and `make
   views` and `make views-check` ran on the whole-row databases.
-- `make signoff` has not passed end to end from a clean checkout. At commit
-  d72a3a7 it stopped with status 2 at sign-off's parasitics of the top ECO's
-  route (`clock_trunk_2_out` open); with the trunk fixed (commit 8e9101a) it
-  has not been run end to end yet. Its stages were otherwise run one at a
-  time through make, in separate checkouts of the commits named in the
-  records.
+- `make signoff` has not been run end to end from a clean checkout since the
+  trunk was held fixed in the ECO (commit 8e9101a) and guarded (commit
+  5d79332); its stages have been run one at a time through make, with the
+  commits named in the records.
 - With the trunk's wires FIXED, the ECO's routing rounds cannot repair a
-  violation on the trunk itself, and they route signal wires closer to the
-  trunk than the layers' spacing allows without reporting it: on run 46's
-  final database sign-off's routing check reads 59 markers, all on
-  `clock_trunk_1_out` and `clock_trunk_2_out`, 51 of them new since the
-  route. The router's own check on that database reads none of them in a
-  box where sign-off reads 17. The cause was not found (`runs/top_46.rst`).
+  violation on the trunk itself. The detailed router reads a wire's segments
+  from the database at the layer's default width, so the rounds see each
+  0.16 um trunk segment through a guard rectangle of its own shape
+  (`flow/top/trunk_wire.py`), which comes off after the rounds. The cleanup
+  stage (`make top-cleanup`, off the way to sign-off) reads the trunk
+  without guards.
 - Nets that the route's gate cloning names `clone_1_u_ingress/...` hold a
   slash in a flat name, and the second ECO's session cannot match 37 of
   their SPEF lines (STA-1650), so it times them without their wires.
