@@ -41,8 +41,48 @@ the same, trunk with guards                                    router: 16 violat
 The layout
 ----------
 
-The machine was new and its build folder empty. From commit 771cdc0 (stages
-before the ECO are the same at 5d79332), ``make top-route`` (10 threads) and
-``make lane-route lane-eco lane-gds lane-abstract lane-report`` (8 threads)
-ran side by side from synthesis. The run had not finished when this was
+The machine was new and its build folder empty. From commit 771cdc0 (the
+stages before the ECO are the same at 5d79332), ``make top-route`` (10 threads)
+and ``make lane-route lane-eco lane-gds lane-abstract lane-report`` (8 threads,
+at the lowest priority once the top's detailed route had started) ran side by
+side from synthesis.
+
+The route
+~~~~~~~~~
+
+.. code-block:: text
+
+   route: repaired at global route: SS setup -88.2 ps, hold -90.2 ps
+   route: repaired at global route: FF setup 154.3 ps, hold -121.2 ps
+   route: repaired at global route: setup tns -1783.8 ps
+   detailed route: 44254 16497 13906 4493 2536 1590 1325 1043 648 297 45 15 violations in 12 passes (2 h 39 min)
+
+Sign-off's routing check of the route (``signoff run signoff/rec_top.toml
+--only routing -D final=7_route --out build/signoff/rec_top_routing7 -j 2``,
+30 min) reads the same 15 markers: 4 shorts on M2 (three in the egress at x 193
+um, y 222.6 to 223.7 um, one at (167.4, 126.4) um), M3 end-of-line and spacing
+markers at (188.0, 224.6) and (175.8, 174.2) um, one V4 cut spacing at (176.3,
+172.5) um, and one M6 metal spacing on the trunk net ``clock_tap_lanes_1_3_out``
+at (268.24, 168.82) um. Run 46's route had 8 markers on ``clock_trunk_1_out``.
+
+The picture is ``runs/top_47_route.png``.
+
+The ECO
+~~~~~~~
+
+``make top-eco`` (10 threads) on this route, with sign-off's parasitics of it:
+
+.. code-block:: text
+
+   eco: before: SS setup -161.4 ps, hold -8.5 ps
+   eco: before: setup tns -4457.0 ps
+   eco: 84 port buffers
+   eco: 0 clock drivers upsized        (the eight bank clock gates, ICGx4, have no larger size)
+   eco: 326 new or resized cells
+   eco: 917 nets touched, 821 wires removed
+   eco: after, estimated on the rerouted nets: SS setup -59.9 ps, hold 5.2 ps
+   fix trunk: 6 trunk nets fixed, 68 guards
+
+The estimate at the end counts the rerouted nets from the ECO's global route and
+is no sign-off figure. The ECO's routing rounds had not finished when this was
 written.
