@@ -33,11 +33,15 @@ The design is **not signed off**.
 
 Run top_47 (`runs/top_47.rst`) lays the top out again from synthesis at
 commit 771cdc0 with the guarded trunk of commit 5d79332 in its ECO, and the
-lane from synthesis beside it; it has not finished. The last finished layout
-is run top_31's route, the last one taken to GDS. Run 46's figures below are
-of the flow before the guards.
+lane from synthesis beside it. Its route ends with 15 violations after pass
+11, and sign-off's routing check of the route reads the same 15, one of them
+on the trunk. Where it stands: the first ECO's routing rounds are running; the
+second ECO, the threshold swap, the top's GDS and `make signoff` have not run
+on it. The lane is routed and in its first ECO. The last finished layout is
+run top_31's route, the last one taken to GDS. Run 46's figures below are of
+the flow before the guards.
 
-Latest top run (`runs/top_46.rst`): the top built from synthesis at commit
+Run top_46 (`runs/top_46.rst`): the top built from synthesis at commit
 d72a3a7, routed, and taken through both ECOs and the threshold swap with the
 trunk held as FIXED wiring (commit 8e9101a). `make signoff` from a clean
 checkout at d72a3a7 had stopped with status 2 at sign-off's parasitics of the
