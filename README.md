@@ -9,10 +9,11 @@ by references into a 64 KB history that the far end mirrors. The top level
 crossbar, the ingress, the egress, the CRC-32 segment stamps and the AXI4-Lite
 registers. The design targets ASAP7 at 1.06 GHz (943 ps) at the SS corner.
 
-![routed top, run 46](runs/top_46_route.png)
+![routed top, run 47](runs/top_47_route.png)
 
-The picture is the top of run top_46 (cells only), the last top routed in
-detail. Its route ends with 59 violations (`runs/top_46.rst`). Run top_45's,
+The picture is the top of run top_47 (cells only), the last top routed in
+detail. Its route ends with 15 violations (`runs/top_47.rst`). Run top_46's,
+in `runs/top_46_route.png`, ended with 59 (`runs/top_46.rst`). Run top_45's,
 in `runs/top_45_route.png`, ended with 35 (`runs/top_45.rst`). Run top_40's,
 in `runs/top_40_route.png`, has the half-row RTL and the trunk tree: the four lanes at the
 corners with their ports facing the bank row of eight history SRAMs across
