@@ -84,5 +84,18 @@ The ECO
    fix trunk: 6 trunk nets fixed, 68 guards
 
 The estimate at the end counts the rerouted nets from the ECO's global route and
-is no sign-off figure. The ECO's routing rounds had not finished when this was
-written.
+is no sign-off figure.
+
+Its detailed routing, with the guards:
+
+- Round 1 stopped 23 minutes into its first pass, at 80% with 5,757 violations,
+  on a pin with no access point (``u_egress/fifo[1262]`` SE, net ``net5116``),
+  which the round's rule routes anew in the next round, as on run 46.
+- Round 2 ran nine passes with 7,477, 1,568, 1,162, 375, 219, 152, 88, 68 and 67
+  violations (1 h 19 min at 10 threads). None of the 67 names a trunk net. 65 lie
+  in pin channel 1 at x 165 to 185 um, y 165 to 185 um, among pair 1's history
+  selects and the egress, where run 46's first ECO left 15; two lie at (151.1 and
+  151.3, 126.5) um. They are shorts (25) and end-of-line, cut and metal spacing
+  markers on M2 to M7.
+- ``fix_trunk.py check`` passes: the six trunk nets are as routed, with their 68
+  guards. ``restore`` took the guards off with every net's length as routed.
