@@ -99,3 +99,14 @@ Its detailed routing, with the guards:
   markers on M2 to M7.
 - ``fix_trunk.py check`` passes: the six trunk nets are as routed, with their 68
   guards. ``restore`` took the guards off with every net's length as routed.
+
+Sign-off's routing check of the first ECO's route (``signoff run
+signoff/rec_top.toml --only routing -D final=8_eco_route --out
+build/signoff/rec_top_routing_eco -j 2``, 26 min) reads 68 markers, 4 of 26 items
+passing. One is on a trunk net: the M6 spacing on ``clock_tap_lanes_1_3_out`` at
+(268.24, 168.82) um that the route already had. The other 67 are the router's 67
+between signal nets. So the ECO's rounds added no marker on the trunk, where run
+46's added 51; they left 67 between signal nets, where run 46's first ECO left 15.
+
+Not run on this layout when this was written: the second ECO (running), the
+threshold swap, the top's GDS, sign-off's other checks and ``make signoff``.

@@ -36,11 +36,16 @@ Run top_47 (`runs/top_47.rst`) lays the top out again from synthesis at
 commit 771cdc0 with the guarded trunk of commit 5d79332 in its ECO, and the
 lane from synthesis beside it. Its route ends with 15 violations after pass
 11, and sign-off's routing check of the route reads the same 15, one of them
-on the trunk. Where it stands: the first ECO's routing rounds are running; the
-second ECO, the threshold swap, the top's GDS and `make signoff` have not run
-on it. The lane is routed and in its first ECO. The last finished layout is
-run top_31's route, the last one taken to GDS. Run 46's figures below are of
-the flow before the guards.
+(M6 spacing) on the trunk. The first ECO's rounds, with the guards, end with
+67 violations by the router's count, 65 in pin channel 1, and sign-off's
+routing check of that route reads 68: the same 67 between signal nets and the
+route's one on the trunk. The ECO added no marker on the trunk (run 46's
+added 51), but left more between signal nets in pin channel 1 (run 46's first
+ECO left 15). Where it stopped: the second ECO was routing; the threshold
+swap, the top's GDS, sign-off's other checks and `make signoff` have not run
+on this layout. The lane is routed and was in its ECO. The last finished
+layout is run top_31's route, the last one taken to GDS. Run 46's figures
+below are of the flow before the guards.
 
 Run top_46 (`runs/top_46.rst`): the top built from synthesis at commit
 d72a3a7, routed, and taken through both ECOs and the threshold swap with the
@@ -416,14 +421,14 @@ come from databases with whole-row reads, which the next runs replace.
 | core clock, top, placed SS func | 943 ps, slack >= -47 ps at placement | -99.3 ps with the egress FIFO in the west row end (top_40; the beat bus into the CRC); -99.8 ps with the CRC in the east row end; -23.3 ps in top_27 with the CRC in the north strip | top_40 (commit 1319a22); top_32 (commit c3295f7); top_27 (commit a1d0c70) | missed at placement |
 | top global route at placement | no overflow | 0 gcells over capacity | top_23 | met |
 | top track budget | <= 70% of M6 left over the banks, <= 60% in a strip | run 40's global route, without the strips' adjustment: 23 cut and layer figures over the aims, all layers together 19.7% in the south strip at the west row end (run 38: 40.9%) and 68.6% at the boundary of pairs 0 and 1 (run 38: 75.7%); with the strips' M2 and M4 adjusted by a quarter in the global route: M6 over the banks up to 67.0%, 16 strip figures over 60%, all layers together up to 75.6% and M6 alone up to 92.9% (north strip at the row's middle); without: M6 over the banks up to 59.4%, 24 strip figures over, all layers up to 87.6% and M4 up to 95.9% | `flow/top/track_budget.py` on top_40's and top_38's global routes; `flow/top/track_budget.py` on top_35's global route (commit 5b34bfe); top_33's global route | open |
-| top routing | clean on M1 to M7 | run 46: 59 violations after the route's pass 11 (49 in pin channel 1, four `Rect Only` on the trunk); the first ECO's rounds end with 15, the second's with none, by the router's count; sign-off's routing check reads 59 markers on the route and 59 on the final database (below); earlier routes in their records (`runs/top_26.rst` to `runs/top_45.rst`) | top_46 (commits d72a3a7 and 8e9101a, `runs/top_46.rst`) | open, in `signoff/pending` |
+| top routing | clean on M1 to M7 | run 47: 15 violations after the route's pass 11 (one M6 spacing on the trunk net `clock_tap_lanes_1_3_out`); the first ECO's rounds, with the trunk guarded, end with 67, 65 in pin channel 1, none on a trunk net; the second ECO had not finished; run 46 (before the guards): route 59, final database 59 by sign-off, 51 of them added beside the trunk by the ECO | top_47 (commits 771cdc0 and 5d79332, `runs/top_47.rst`); top_46 (`runs/top_46.rst`) | open, in `signoff/pending` |
 | insertion on clk and lite_clk, top counted flat | <= 595 ps and <= 714 ps, skew <= 100 ps, every corner | run 42's route before any ECO (own check, extracted): clk 735.0 ps at SS (569.0 ps at TT, 478.2 ps at FF), skew 205.4, 163.0 and 142.1 ps; lite_clk 630.5 ps and 75.0 ps at SS, met at every corner; trunk tree, global-route parasitics: clk 584.1 ps SS, 362.3 ps FF, skew 89.0 and 69.5 ps; lite_clk 572.9 ps (run 15's placement); on run 27's placement at the tree stage clk 644.5 ps SS with 170.0 ps skew, 141.2 ps with the registers split by side of the row (105.2 ps at FF); old tree routed 876.8 ps | `make impl-clock-top TOP_FINAL=7_route` on top_42 (commit be93222, `runs/top_42_own.rst`); top_19; top_27; trials top_30 (commit 6ded845); top_15 | open, in `signoff/pending` |
 | port register skew (sign-off) | within 5% of the period of the mean (47.15 ps) | every clock item passes (13 of 13) on run 46's final database | `signoff run --only` on top_46 at commit 64ca689 (`runs/top_46.rst`) | met on run 46's final database; no full sign-off run yet |
 | port register arrival at SS | the neighbours build to 545 ps | trunk tree: top registers 494.5 to 582.4 ps, mean 543.2 ps (tree stage); 682.9 ps on run 15's route | top_19; top sign-off run 02 | open |
 | clock slew at every clock network pin, top (own check) | <= 60 ps at TT | sign-off's clock checks (register clock pins) pass on run 46's final database; the own check, over every clock network pin, last ran on run 42's route: 238.5 ps at TT on 260 of 59,592 pins (the builder's leaf buffer inputs in the ingress) | `signoff run --only` on top_46 (`runs/top_46.rst`); `make impl-clock-top TOP_FINAL=7_route` on top_42 (`runs/top_42_own.rst`) | own check missed on run 42's route and not run on run 46 |
 | top, extracted, sign-off | setup and hold met in both modes at SS, TT and FF | run 46's final database: func setup -62.6 ps at SS (24 endpoints, 0.553 ns in all, the ingress queue into a cloned clock gate's enable), output setup -68.9 ps at SS (lane 2's scan_out, 9 endpoints), shift hold -27.4 ps at SS, -30.9 ps at TT and -32.3 ps at FF (2, 14 and 45 endpoints, test_mode to the register file's clock gate SE pins); func hold met at every corner; run 46's route before its ECOs read setup -151.0 ps at SS in the first ECO's session | `signoff run --only` on top_46 at commit 64ca689 (`runs/top_46.rst`) | open, in `signoff/pending` |
 | top electrical (sign-off) | slew, capacitance and fanout within limits, every port buffered | run 46's final database: slew over the limit on 46 pins at SS (up to 435.0 ps, egress), 14 at TT and 14 at FF (up to 367.4 ps); capacitance and the port buffer items pass | `signoff run --only` on top_46 at commit 64ca689 (`runs/top_46.rst`) | open, in `signoff/pending` |
-| top DRC, LVS, routing (sign-off) | clean | routing on run 46's final database: 4 of 13 items, 59 markers, all between `clock_trunk_1_out` or `clock_trunk_2_out` and a neighbour (34 M6 and 12 M7 spacing, 4 corner spacing, 4 end-of-line, 4 `Rect Only`, one short); on its route before the ECOs: 59 markers, 51 in pin channel 1 and 8 on the trunk; DRC and LVS not run on run 46 (no GDS yet); on run 40's route LVS 7 shorts and DRC 12 markers of M4.AUX.3 | `signoff run --only` on top_46 (`runs/top_46.rst`) and on top_40 (`runs/top_40.rst`) | open, in `signoff/pending` |
+| top DRC, LVS, routing (sign-off) | clean | routing on run 47's route: 15 markers, one on the trunk; on its first ECO's route: 4 of 26 items, 68 markers, the same trunk marker and 67 between signal nets (65 in pin channel 1); no final database yet; DRC and LVS not run on run 47 (no GDS); on run 40's route LVS 7 shorts and DRC 12 markers of M4.AUX.3 | `signoff run --only` on top_47 (`runs/top_47.rst`) and on top_40 (`runs/top_40.rst`) | open, in `signoff/pending` |
 | top static IR at full load | <= 1.9% (sign-off and own check) | sign-off 1.52% VDD and 1.58% VSS on run 42's route with the stations' large clock buffers spread (64.77 mW); sign-off 1.56% VDD and 2.08% VSS on run 40's route (64.35 mW) and 1.59% and 2.11% after run 38's ECO, at the same stack of four clock buffers at pin channel 2's station, which the spread takes since commit be93222 (run 42); sign-off 1.60% VDD and 2.13% VSS on run 38's route with the split leaves, at a heap of clock buffers at pin channel 2's station (64.45 mW); 1.54% VDD and 1.65% VSS at pin channel 2's station on run 37's route with the M5 straps at 4.17 um (64.01 mW); own check not run on it; grid probe with the M5 straps at 4.17 um (commit f8fa24e) laid on run 34's route: sign-off 1.51% VDD and 1.61% VSS at pin channel 2's station (63.89 mW), against 2.52% and 2.72% with the old offset; sign-off 2.28% VDD at a CRC repair buffer in pin channel 3 and 2.83% VSS at a branch head in pin channel 1 on run 32's route (64.15 mW); 2.46% VDD, 2.34% VSS at a gate branch beside lane 1's clock pin on run 31's route (7.28% on run 15's route and old grid); own check 1.75% and 1.66% on the placed top (run top_18) | `signoff run --only` on top_42; `signoff run --only` on top_40 and top_38's ECO; `signoff run --only power,ir` on top_38 (`runs/top_38.rst`), top_37 (`runs/top_37.rst`), on the probe (`runs/top_34_grid.rst`) and on top_34 and top_32; top sign-off run 03; top_18 | sign-off met on run 42's route (and run 37's), missed on runs 38 and 40; the own check not run on a route, in `signoff/pending`
 | flat IR to every lane cell (own check) | <= 2.4% at full load (3% at 1.25 times) | 2.13% VDD, 2.15% VSS on the new grid | top_18 | met before routing |
 | lane static IR (own check, fed at the top's M7 landings) | <= 0.5% | 0.530% VDD, 0.500% VSS (3.338 and 3.151 mV against 3.150 mV) at 19.10 mW, with the workload run's activity and the SRAMs at 1.5 mW each; sign-off 0.484% at 23.58 mW, fed over all lane pins | `make build/impl/ir/rec_lane.txt` on lane_15 with top_27's grid (`runs/lane_ir_workload.rst`); lane sign-off run 06 | open, in `signoff/pending` |
