@@ -108,5 +108,9 @@ passing. One is on a trunk net: the M6 spacing on ``clock_tap_lanes_1_3_out`` at
 between signal nets. So the ECO's rounds added no marker on the trunk, where run
 46's added 51; they left 67 between signal nets, where run 46's first ECO left 15.
 
-Not run on this layout when this was written: the second ECO (running), the
+The second ECO (hold at FF) touched 171 nets, its estimate read FF hold 5.0 ps
+on the rerouted nets, ``fix`` wrote the same 68 guards, and its first round's
+pass 0 ended with 278 violations; it was still routing when this was written.
+
+Not run on this layout when this was written: the rest of the second ECO, the
 threshold swap, the top's GDS, sign-off's other checks and ``make signoff``.
